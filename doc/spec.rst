@@ -1,0 +1,380 @@
+Cell searcher specification
+===========================
+
+The searcher ``srch`` finds WCDMA cells by primary synchronisation, secondary synchronisation and scrambling-code search, and TD-SCDMA cells by SYNC-DL and basic-midamble search, in one time-shared array of correlators. It also measures the other system inside compressed-mode gaps. It is one flat block on IHP SG13G2 at 115.2 MHz with ten single-port SRAMs. What you see at the ports and registers is given in the interface description (Interface); this document gives the units, their interfaces, the sizes and margins, the clocking and the floorplan.
+
+Data flow
+---------
+
+Samples enter the capture unit, which packs four of them into a 64-bit word and writes a ring of 1,536 words in three 512x64 SRAMs (S0 to S2). The array reads the ring one word every other cycle into a window shift register of LANES + 2 samples, which moves two samples (one chip) per cycle. Lane k takes window tap floor(k / G) and code stream k mod G from the code unit, so the LANES / G lane groups sit at adjacent half-chip positions. At the end of a batch every lane's I and Q move to a hold register, and the energy unit drains the holds, one lane a cycle, into the accumulator, which performs read-modify-write on the energy memories E0 to E2 (6,144 energies of 16 bits, four a word). The next batch fills a shadow window in the free ring cycles, so batches run back to back.
+
+After a job's last period the scheduler streams its energies (or the group decoder's hypotheses) into the peak sorter, one a cycle, and the report unit writes the header and the sorted list into the measurement queue Q0, from which the report port drains it.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Memories
+   * - sample capture
+     - srch_capture
+     - u_capture
+     - S0, S1, S2 (u_capture.u_ring0 to u_ring2)
+   * - code unit
+     - srch_code
+     - u_code
+     - C0 (u_code.u_table)
+   * - correlator array
+     - srch_array, srch_lane
+     - u_array, u_array.u_lane[k]
+     -
+   * - energy
+     - srch_energy
+     - u_energy
+     -
+   * - accumulation
+     - srch_accum
+     - u_accum
+     - E0, E1, E2 (u_accum.u_bank0 to u_bank2)
+   * - group decoder
+     - srch_groups
+     - u_groups
+     - H0, H1 (u_groups.u_hyp0, u_hyp1)
+   * - peak sorter
+     - srch_peaks
+     - u_peaks
+     -
+   * - reports
+     - srch_report
+     - u_report
+     - Q0 (u_report.u_queue)
+   * - scheduler
+     - srch_sched
+     - u_sched
+     -
+   * - configuration
+     - srch_cfg
+     - u_cfg
+     -
+
+Every SRAM sits behind a wrapper (srch_sram_512x64, srch_sram_256x48, srch_sram_256x64, srch_sram_256x32), whose instance of the kit macro is named u_sram. The clock gate (srch_icg, on sg13g2_slgcp_1), the synchronizer (srch_sync) and the reset synchronizer (srch_reset_sync) are wrappers too.
+
+Conventions
+-----------
+
+All logic of a domain runs on the rising edge of its clock and is cleared synchronously by its domain's reset, rst_core (from srch_reset_sync on rst_core_n) or rst_cfg. A reset synchronizer has two stages for both assertion and release, and in scan mode (scan_mode = 1) passes its pin straight through so that the tester controls it. Unit ports are named below without the clock and reset. A pulse is high for one cycle. Every output in the tables is driven from a register unless stated otherwise.
+
+Sample numbers are 24-bit values modulo 12,582,912 (SMP_MOD). Sample n lies in ring word (n mod 6,144) div 4. Adding an offset below 12,582,912 needs one conditional subtraction.
+
+Unit interfaces
+---------------
+
+Capture
+~~~~~~~
+
+.. list-table:: srch_capture
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - smp_valid, smp_i, smp_q, tmr_time
+     - in
+     -
+     - top-level inputs, registered on entry
+   * - captured
+     - out
+     - 24
+     - number of samples captured: every sample below it is in the ring (a multiple of 4)
+   * - smp_count
+     - out
+     - 24
+     - sample counter (samples taken so far)
+   * - tmr_now
+     - out
+     - 20
+     - registered tmr_time, aligned with smp_count
+   * - tmr_new
+     - out
+     - 1
+     - tmr_now changed in this cycle
+   * - slot_tick, sf_tick
+     - out
+     - 1
+     - pulses, with the latched values below updated in the same cycle
+   * - slot_anchor, sf_anchor
+     - out
+     - 24
+     - anchors of the latest slot and subframe ticks
+   * - slot_number
+     - out
+     - 4
+     - slot number latched with the latest slot tick
+   * - ring_rd_en, ring_rd_addr
+     - in
+     - 1, 11
+     - ring read request from the array, which leaves at least one cycle in every four without a read
+   * - ring_rd_data
+     - out
+     - 64
+     - read data, valid exactly three cycles after ring_rd_en
+
+Capture gives reads priority and writes a buffered word in a cycle without a read of the same SRAM. smp_count, tmr_now and the ticks are aligned: a sample and a timer value that arrive at the ports in one cycle appear together. A gap job's anchor is the value of smp_count in the cycle in which tmr_new is high and tmr_now equals anchor_time.
+
+Code unit
+~~~~~~~~~
+
+The code unit produces, for the array, one chip of each of up to 32 code streams per step. Code stream m drives bits 2m (cr) and 2m + 1 (ci) of cg_chips, with 0 for +1 and 1 for -1.
+
+.. list-table:: srch_code
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - cg_load
+     - in
+     - 1
+     - pulse: set up the streams of the next batch from the fields below
+   * - cg_type, cg_codes, cg_code_first, cg_group, cg_phase
+     - in
+     - 3, 6, 5, 6, 16
+     - as in the descriptor; cg_phase is the SCR chip index of the batch's chip 0
+   * - cg_ready
+     - out
+     - 1
+     - cg_chips holds chip 0 of the loaded batch
+   * - cg_step
+     - in
+     - 1
+     - advance all streams by one chip; cg_chips shows the next chip in the following cycle
+   * - cg_chips
+     - out
+     - 64
+     - current chip of each stream
+   * - tbl_req, tbl_addr
+     - in
+     - 1, 8
+     - table read from the group decoder
+   * - tbl_gnt
+     - out
+     - 1
+     - the request is taken in this cycle (combinational)
+   * - tbl_rvalid, tbl_rdata
+     - out
+     - 1, 32
+     - read data, two cycles after the grant
+   * - acc_req, acc_we, acc_addr, acc_wdata, acc_wstrb
+     - in
+     - 1, 1, 8, 32, 4
+     - TABLE access from the configuration unit, held until acknowledged
+   * - acc_ack, acc_rdata
+     - out
+     - 1, 32
+     - pulse when the access is performed, with its read data
+
+cg_step may be high in every cycle of a batch. For SYNCDL and MIDAMBLE the unit reads the table ahead of the array. The array leaves at least one cycle without cg_step and without cg_load after every batch of these types, and the unit performs one waiting TABLE access in such a cycle. A TABLE access has priority over tbl_req. The unit may take up to 1,000 cycles after cg_load to raise cg_ready (the scrambling-code generators jump to the batch's phase).
+
+Array, energy and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler hands the array one batch at a time. The array takes the next command while a batch runs, so that it can fill the shadow window and set up the code unit.
+
+.. list-table:: srch_array (batch commands and results)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - bat_valid, bat_ready
+     - in, out
+     - 1
+     - command handshake
+   * - bat_first
+     - in
+     - 24
+     - sample number of the batch's first position
+   * - bat_type, bat_codes, bat_code_first, bat_group, bat_phase, bat_shift
+     - in
+     - 3, 6, 5, 6, 16, 4
+     - as in the descriptor; bat_phase for this batch
+   * - bat_npos
+     - in
+     - 6
+     - valid positions in this batch, 1 to LANES / G
+   * - bat_eaddr
+     - in
+     - 13
+     - energy address of lane 0
+   * - bat_add
+     - in
+     - 1
+     - 1 adds to the stored energies, 0 writes them
+   * - bat_start, bat_end
+     - out
+     - 1
+     - pulses: the oldest accepted batch's lanes take their first chip, or finish their last
+   * - bat_done
+     - out
+     - 1
+     - pulse: the oldest accepted batch has ended and its energies are in memory
+   * - bat_overrun
+     - out
+     - 1
+     - pulse: the oldest accepted batch found its first sample overwritten; the array drops every accepted batch
+   * - abort
+     - in
+     - 1
+     - pulse: drop every accepted batch whose lanes have not finished
+   * - idle
+     - out
+     - 1
+     - no batch accepted, no energy on its way to memory
+
+Batches end in the order in which they were accepted. After abort the scheduler waits for idle. A batch is dropped by abort, or ends with bat_done or bat_overrun, never two of these. The array checks the samples itself against captured: a batch starts when captured is above bat_first + LANES / G + 2 x L + 2, modulo SMP_MOD (so even masked lanes read captured samples), and overruns when bat_first is below captured - 6,080.
+
+srch_energy and srch_accum sit between the lanes and the energy memories and are internal to the datapath. srch_accum also streams a region of energies for the scheduler:
+
+.. list-table:: srch_accum (readout)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ro_start, ro_base, ro_count
+     - in
+     - 1, 13, 13
+     - pulse: stream ro_count energies from address ro_base (the array is idle)
+   * - ro_valid, ro_value, ro_index, ro_last
+     - out
+     - 1, 16, 13, 1
+     - one energy a cycle, ro_index from 0, ro_last with the final one
+   * - ro_abort
+     - in
+     - 1
+     - pulse: stop the stream
+
+Group decoder
+~~~~~~~~~~~~~
+
+.. list-table:: srch_groups
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ld_valid, ld_index, ld_value
+     - in
+     - 1, 4, 16
+     - the 16 SSC energies of the period, from the readout stream
+   * - upd_start, upd_slot, upd_first
+     - in
+     - 1, 4, 1
+     - pulse: update all 960 hypotheses with slot number upd_slot; upd_first writes instead of adding
+   * - upd_pause
+     - in
+     - 1
+     - level: stop at the end of the current group
+   * - upd_busy, upd_done
+     - out
+     - 1
+     - update running (also while paused), pulse when the update has ended
+   * - upd_paused
+     - out
+     - 1
+     - the update is stopped at a group boundary
+   * - tbl_req, tbl_addr, tbl_gnt, tbl_rvalid, tbl_rdata
+     - out, out, in, in, in
+     -
+     - table reads, as at the code unit
+   * - hro_start, hro_abort
+     - in
+     - 1
+     - pulses: stream the 960 hypotheses in index order, or stop
+   * - hro_valid, hro_value, hro_index, hro_last
+     - out
+     - 1, 24, 13, 1
+     - one hypothesis a cycle
+
+Peak sorter and reports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak sorter keeps a list of 16 (value, index) pairs in descending value order. A candidate enters when its value is above the smallest entry's or the list is not full, behind every entry of equal or larger value, so equal values keep their order of arrival. The insertion is one compare and shift per cycle.
+
+.. list-table:: srch_peaks
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clear
+     - in
+     - 1
+     - pulse: empty the list
+   * - cand_valid, cand_value, cand_index
+     - in
+     - 1, 24, 13
+     - one candidate a cycle
+   * - rd_sel
+     - in
+     - 4
+     - entry to read, 0 being the largest
+   * - rd_value, rd_index
+     - out
+     - 24, 13
+     - the selected entry (combinational from the list registers)
+
+.. list-table:: srch_report
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - rq_valid, rq_ready
+     - in, out
+     - 1
+     - report request handshake
+   * - rq_header
+     - in
+     - 64
+     - header beat, whose entries field gives the entries copied from the sorter
+   * - pk_sel, pk_value, pk_index
+     - out, in, in
+     - 4, 24, 13
+     - sorter read port
+   * - rq_done
+     - out
+     - 1
+     - pulse: the report is in the queue
+   * - q_free
+     - out
+     - 9
+     - free words in the queue, updated the cycle after each write or read
+   * - q_reports
+     - out
+     - 1
+     - the queue holds at least one whole report
+   * - rpt_valid, rpt_ready, rpt_data, rpt_last
+     - out, in, out, out
+     -
+     - report port
+
+Scheduler and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+srch_sched owns the job port, the descriptor checks, both queues, the save slot, the reserve of the measurement queue and DROPPED. It drives the array's batch commands, the readout streams (routing the accumulator's stream to the group decoder or the sorter), the group decoder, the sorter's clear and the report requests. It gives srch_cfg the STATUS fields and DROPPED.
+
+srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR.
+
+Reference model
+---------------
+
+model/srch_model.py computes each job's report from its descriptor, the samples, the timer and the code table, by the definitions of the interface description. The testbench reads the stimulus and the expected reports that the model writes into tests/cases/.
