@@ -10,6 +10,7 @@
     "rtl/srch_sync.sv",
     "rtl/srch_reset_sync.sv",
     "rtl/srch_capture.sv",
+    "rtl/srch_code_lfsr.sv",
     "rtl/srch_code.sv",
     "rtl/srch_lane.sv",
     "rtl/srch_array.sv",
@@ -24,18 +25,44 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "clk_cfg", "period_ns": 17.36, "target_ns": 17.36}
+    {
+      "port": "clk_core",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "srch_tb",
-    "files": ["tb/srch_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/srch_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/srch_model.py",
@@ -46,7 +73,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_step1_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_step1_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
