@@ -1,0 +1,1105 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import srch_model as m  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+OKAY = 0
+SLVERR = 2
+
+# read check modes of the testbench
+READ_VALUE = 0
+READ_SHADOW = 1
+READ_SAMPLES = 2
+READ_FIGURE_STEP1 = 3
+READ_FIGURE_PREEMPT = 4
+READ_PRINT = 5
+
+WCDMA_INTERVAL = 15
+TDSCDMA_INTERVAL = 45
+SLOT_CYCLES = 30 * m.SLOT_CHIPS
+SUBFRAME_CYCLES = 30 * m.SUBFRAME_CHIPS
+
+
+# code checks
+
+def check_codes():
+    psc = m.psc_code()
+    ssc = np.array([m.ssc_code(k) for k in range(16)])
+    assert psc @ psc == 256
+    assert np.array_equal(ssc @ ssc.T, 256 * np.eye(16, dtype=np.int64))
+    assert not np.any(ssc @ psc)
+    x, y = m.gold_mseqs()
+    assert x.sum() == y.sum() == 131_072
+    for seq in (x, y):
+        s = 1 - 2 * seq.astype(np.int64)
+        assert all(int(s @ np.roll(s, k)) == -1 for k in (1, 2, 17, 18, 4096, 131_071))
+    z0 = m.scrambling_sequence(0)
+    z1 = m.scrambling_sequence(16)
+    cross = {int(z0 @ np.roll(z1, k)) for k in range(0, m.GOLD_PERIOD, 4099)}
+    assert cross <= {-1025, -1, 1023}, cross
+    print("codes: PSC and SSC orthogonal, Gold sequences of period %d" % m.GOLD_PERIOD)
+
+
+# signals
+
+def quantize(values):
+    i = np.clip(np.rint(values.real), -128, 127).astype(np.int64)
+    q = np.clip(np.rint(values.imag), -128, 127).astype(np.int64)
+    return i, q
+
+
+def half_chip_wave(chips):
+    """Two samples a chip, the second halfway to the next chip."""
+    nxt = np.roll(chips, -1)
+    out = np.empty(2 * len(chips), dtype=complex)
+    out[0::2] = chips
+    out[1::2] = (chips + nxt) / 2
+    return out
+
+
+class WcdmaCell:
+    """A cell's frame at half-chip resolution: PSC and SSC at slot starts, and the scrambled pilot."""
+
+    def __init__(self, group, code, frame_offset, table, psc_amp=12.0, ssc_amp=12.0, pilot_amp=6.0):
+        chips = np.zeros(m.FRAME_CHIPS, dtype=complex)
+        n = 16 * (8 * group + code)
+        cr, ci = m.scrambling_chips(n, np.arange(m.FRAME_CHIPS))
+        chips += pilot_amp * (cr + 1j * ci)
+        psc = m.psc_code()
+        for j in range(15):
+            ssc = m.ssc_code(m.ssc_allocation(table, group, j))
+            start = m.SLOT_CHIPS * j
+            chips[start:start + 256] += psc_amp * psc * (1 + 1j) + ssc_amp * ssc * (1 + 1j)
+        self.wave = half_chip_wave(chips)
+        self.offset = frame_offset
+        self.group = group
+        self.code = code
+
+    def at(self, half_chip):
+        return self.wave[(half_chip - self.offset) % len(self.wave)]
+
+
+class SlotPsc:
+    """PSC and noise that repeat exactly every slot."""
+
+    def __init__(self, slot_offset, rng, psc_amp=10.0, noise=14.0, paths=()):
+        chips = np.zeros(m.SLOT_CHIPS, dtype=complex)
+        chips[:256] = psc_amp * m.psc_code() * (1 + 1j)
+        wave = half_chip_wave(chips)
+        total = np.roll(wave, slot_offset)
+        for delay, gain in paths:
+            total += gain * np.roll(wave, slot_offset + delay)
+        total += noise * (rng.standard_normal(len(wave)) + 1j * rng.standard_normal(len(wave)))
+        self.wave = total
+
+    def at(self, half_chip):
+        return self.wave[half_chip % len(self.wave)]
+
+
+class TdCell:
+    """TD-SCDMA subframe at half-chip resolution: a midamble in TS0 and the SYNC-DL."""
+
+    def __init__(self, syncdl, midamble, offset, table, sync_amp=20.0, mid_amp=14.0):
+        chips = np.zeros(6400, dtype=complex)
+        sync = m.syncdl_code(table, syncdl)
+        chips[896:960] = sync_amp * sync * (1 + 1j)
+        mid = m.midamble_code(table, midamble)
+        chips[352:368] = mid_amp * mid[-16:] * (1 + 1j)
+        chips[368:496] = mid_amp * mid * (1 + 1j)
+        self.wave = half_chip_wave(chips)
+        self.offset = offset
+
+    def at(self, half_chip):
+        return self.wave[(half_chip - self.offset) % len(self.wave)]
+
+
+# cases
+
+class Case:
+    def __init__(self, name, seed, length):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.length = length
+        self.events = []
+        self.segments = []
+        self.table = [None] * 256
+        self.tmr_start = None
+        self.allow_optional = False
+        self.profiles = 8
+        self.notes_allowed = ()
+        self.before = []
+        self.checks = []
+
+    # timeline
+    def timer(self, start):
+        self.tmr_start = start
+        self.events.append(m.Event("time", m.EV_TIMER, 0, addr=30, arg=start))
+
+    def samples(self, cycle, interval, signal=None, noise=0.0, count=0, values=None, indexed=False):
+        """Sample segment; signal.at(half_chip) gives the value before noise.
+
+        An indexed segment numbers its half-chips from its first sample, for sample rates that
+        do not follow the timer."""
+        self.events.append(m.Event("time", m.EV_SAMPLES, cycle, addr=interval, arg2=count))
+        self.segments.append((cycle, interval, count, signal, noise, values if not indexed else "indexed"))
+
+    def stop_samples(self, cycle):
+        self.events.append(m.Event("time", m.EV_SAMPLES, cycle, addr=0))
+        self.segments.append((cycle, 0, 0, None, 0.0, None))
+
+    def rpt_ready(self, cycle, mode, prob=128):
+        self.events.append(m.Event("time", m.EV_RPT_READY, cycle, addr=mode, arg=prob))
+
+    def reset_core(self, cycle, length=16):
+        self.events.append(m.Event("time", m.EV_RESET_CORE, cycle, addr=0))
+        self.events.append(m.Event("time", m.EV_RESET_CORE, cycle + length, addr=1))
+
+    def reset_cfg(self, cycle, length=16):
+        self.events.append(m.Event("time", m.EV_RESET_CFG, cycle, addr=0))
+        self.events.append(m.Event("time", m.EV_RESET_CFG, cycle + length, addr=1))
+
+    def mark(self, cycle, code):
+        self.events.append(m.Event("time", m.EV_NOTE, cycle, addr=code))
+
+    # control
+    def ctrl(self, kind, when=0, rel=True, **kw):
+        self.events.append(m.Event("ctrl", kind, when, rel=rel, **kw))
+
+    def at(self, cycle):
+        self.ctrl(m.EV_WAIT, cycle, rel=False)
+
+    def wait(self, cycles):
+        self.ctrl(m.EV_WAIT, cycles)
+
+    def note(self, code):
+        self.ctrl(m.EV_NOTE, 0, addr=code)
+
+    def job(self, beats, last_at=3):
+        for n, beat in enumerate(beats):
+            self.ctrl(m.EV_JOB, 0, arg=beat, flags=m.FLAG_LAST if n == last_at else 0)
+
+    def send(self, job_id, kind, **fields):
+        self.job(m.descriptor_beats(job_id, kind, **fields))
+
+    def write(self, addr, data, strobe=0xF, resp=OKAY, any_resp=False, aw_delay=0, w_delay=0, pair=False,
+              limit=0):
+        arg2 = (resp | (int(any_resp) << 2) | (aw_delay << 4) | (w_delay << 8) | (int(pair) << 12)
+                | (limit << 24))
+        self.ctrl(m.EV_AXI_WRITE, 0, addr=addr, arg=(data & 0xFFFFFFFF) | (strobe << 32), arg2=arg2)
+
+    def read(self, addr, expect=0, mask=0xFFFFFFFF, mode=READ_VALUE, resp=OKAY, any_resp=False):
+        arg2 = resp | (int(any_resp) << 2) | (mode << 16)
+        self.ctrl(m.EV_AXI_READ, 0, addr=addr, arg=(expect & 0xFFFFFFFF) | (mask << 32), arg2=arg2)
+
+    def sync(self):
+        self.ctrl(m.EV_AXI_SYNC, 0)
+
+    def wait_report(self, job_id, status=m.DONE, count=1):
+        self.ctrl(m.EV_WAIT_REPORT, 0, addr=job_id, arg=status, arg2=count)
+
+    def end(self, drain=20_000):
+        self.ctrl(m.EV_END, 0, arg=drain)
+
+    def load_table(self, words):
+        for n, word in enumerate(words):
+            if word is not None:
+                self.write(m.REG_TABLE + 4 * n, word)
+        self.sync()
+
+    def drive_cycles(self):
+        segments = sorted(self.segments, key=lambda s: s[0])
+        out = []
+        for n, (start, interval, count, _, _, _) in enumerate(segments):
+            if interval == 0:
+                continue
+            stop = segments[n + 1][0] if n + 1 < len(segments) else self.length
+            cycles = np.arange(start, stop, interval, dtype=np.int64)
+            out.append(cycles[:count] if count else cycles)
+        return np.concatenate(out) if out else np.zeros(0, dtype=np.int64)
+
+    def samples_before(self, cycle, since=0):
+        cycles = self.drive_cycles()
+        return int(np.searchsorted(cycles, cycle) - np.searchsorted(cycles, since))
+
+    # signal synthesis on the sample grid
+    def build_samples(self):
+        timeline_events = [e for e in self.events if e.stream == "time"]
+        segments = sorted(self.segments, key=lambda s: s[0])
+        values_i = []
+        values_q = []
+        for n, (start, interval, count, signal, noise, values) in enumerate(segments):
+            if interval == 0:
+                continue
+            stop = segments[n + 1][0] if n + 1 < len(segments) else self.length
+            cycles = np.arange(start, stop, interval, dtype=np.int64)
+            if count:
+                cycles = cycles[:count]
+            if isinstance(values, str):
+                clean = signal.at(np.arange(len(cycles)))
+                i, q = quantize(clean + noise * (self.rng.standard_normal(len(cycles))
+                                                 + 1j * self.rng.standard_normal(len(cycles))))
+            elif values is not None:
+                i, q = values
+                i = np.resize(np.asarray(i), len(cycles))
+                q = np.resize(np.asarray(q), len(cycles))
+            else:
+                clean = np.zeros(len(cycles), dtype=complex)
+                if signal is not None:
+                    clean = signal.at(self.half_chip(cycles, interval))
+                noisy = clean + noise * (self.rng.standard_normal(len(cycles))
+                                         + 1j * self.rng.standard_normal(len(cycles)))
+                i, q = quantize(noisy)
+            values_i.append(i)
+            values_q.append(q)
+        if values_i:
+            si = np.concatenate(values_i)
+            sq = np.concatenate(values_q)
+        else:
+            si = sq = np.zeros(0, dtype=np.int64)
+        self.sample_values = list(zip(si.tolist(), sq.tolist()))
+        return timeline_events
+
+    def half_chip(self, cycles, interval):
+        """Half-chip time of samples: WCDMA from the timer's chip count, TD-SCDMA at 2/3 of it."""
+        chip_cycles = cycles + 30 * self.tmr_start
+        if interval == TDSCDMA_INTERVAL:
+            return chip_cycles // 45
+        return chip_cycles // 15
+
+    # expected reports
+    def expect(self):
+        self.build_samples()
+        timeline = m.Timeline(self.events, self.sample_values, self.length)
+        results = []
+        for profile in m.standard_profiles(self.profiles):
+            sim = m.simulate(timeline, self.events, self.table, profile)
+            results.append((profile, sim))
+            if sim.end_time is None:
+                raise SystemExit("%s: profile %s never reaches the end of the control stream (at %d)"
+                                 % (self.name, profile.name, sim.now))
+        self.timeline = timeline
+        self.results = results
+        latest = max(sim.end_time for _, sim in results)
+        if latest + 1000 > self.length:
+            raise SystemExit("%s: control stream ends at %d, too close to the watchdog at %d"
+                             % (self.name, latest, self.length))
+        for key, cycle in self.before:
+            for profile, sim in results:
+                ends = [r.end for r in sim.delivered if r.key == key]
+                if not ends or ends[0] >= cycle:
+                    raise SystemExit("%s: profile %s has report %s at %s, not before %d" % (
+                        self.name, profile.name, key, ends[:1], cycle))
+        notes = set()
+        for profile, sim in results:
+            for note in sim.notes:
+                text = note.split(": ", 1)[-1]
+                if not any(text.startswith(a) for a in self.notes_allowed):
+                    notes.add("%s: %s" % (profile.name, note))
+        if notes:
+            raise SystemExit("%s: scenario depends on open timing:\n  %s" % (self.name, "\n  ".join(sorted(notes))))
+        return self.merge(results)
+
+    def merge(self, results):
+        sets = []
+        for profile, sim in results:
+            reports = [r for r in sim.delivered if r.end <= sim.end_time]
+            sets.append([tuple(r.words) for r in reports])
+        first = sets[0]
+        common = list(first)
+        for other in sets[1:]:
+            remaining = list(other)
+            kept = []
+            for words in common:
+                if words in remaining:
+                    remaining.remove(words)
+                    kept.append(words)
+            common = kept
+        optional = []
+        for (profile, sim), reports in zip(results, sets):
+            rest = list(reports)
+            for words in common:
+                rest.remove(words)
+            for words in rest:
+                if words not in optional:
+                    optional.append(words)
+            if rest and not self.allow_optional:
+                base = results[0][0].name
+                raise SystemExit("%s: profile %s gives reports that %s does not: %s" % (
+                    self.name, profile.name, base, [describe(w) for w in rest[:4]]))
+        # order that every profile agrees on
+        orders = [[tuple(r.words) for r in sim.delivered] for _, sim in results]
+        seq = {}
+        chain = []
+        for words in orders[0]:
+            if words not in common or words in seq:
+                continue
+            if orders[0].count(words) > 1:
+                continue
+            ok = True
+            for order in orders[1:]:
+                if words not in order:
+                    ok = False
+                    break
+                pos = order.index(words)
+                if any(order.index(c) > pos for c in chain):
+                    ok = False
+                    break
+            if ok:
+                chain.append(words)
+                seq[words] = len(chain)
+        expected = [(w, False, seq.get(w, 0)) for w in common]
+        expected += [(w, True, 0) for w in optional]
+        return expected
+
+    # output
+    def save(self, expected):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        events = [e for e in self.events if e.stream == "time"]
+        events.sort(key=lambda e: e.when)
+        with open(os.path.join(folder, "time.hex"), "w") as f:
+            for e in events:
+                f.write(e.record() + "\n")
+            f.write(m.Event("time", 0, 0xFFFFFFFF, arg=self.length).record() + "\n")
+        with open(os.path.join(folder, "ctrl.hex"), "w") as f:
+            for e in self.events:
+                if e.stream == "ctrl":
+                    f.write(e.record() + "\n")
+        with open(os.path.join(folder, "samples.hex"), "w") as f:
+            for i, q in self.sample_values or [(0, 0)]:
+                f.write("%04x\n" % (((q & 0xFF) << 8) | (i & 0xFF)))
+        with open(os.path.join(folder, "reports.hex"), "w") as f:
+            for words, optional, seq in expected:
+                control = len(words) | (int(optional) << 8) | (seq << 16)
+                f.write("%016x\n" % control)
+                for w in words:
+                    f.write("%016x\n" % w)
+            f.write("%016x\n" % 0)
+        required = sum(1 for e in expected if not e[1])
+        print("%-11s %7d cycles %6d samples %4d reports (%d optional, %d ordered) %4d events" % (
+            self.name, self.length, len(self.sample_values), len(expected), len(expected) - required,
+            sum(1 for e in expected if e[2]), len(self.events)))
+
+
+def describe(words):
+    h = words[0]
+    return "job %d %s %s entries %d%s" % (h & 0xFF, m.STATUS_NAMES[(h >> 12) & 0xF],
+                                         m.TYPE_NAMES[(h >> 8) & 7] if ((h >> 8) & 7) < 5 else "type%d" % ((h >> 8) & 7),
+                                         (h >> 16) & 0x1F, " count %d" % (h >> 32 & 0xFFFF) if (h >> 32) & 0xFFFF else "")
+
+
+# tables
+
+def random_table(rng):
+    """SSC allocation, SYNC-DL codes and midambles drawn at random, spare words too."""
+    words = [int(w) for w in rng.integers(0, 1 << 32, 256, dtype=np.int64)]
+    return words
+
+
+def slot_tick_cycle(case, after):
+    """Cycle of the first slot tick at or after 'after'."""
+    return case_tick(case, after, m.SLOT_CHIPS)
+
+
+def case_tick(case, after, period):
+    k0 = max(1, -(-after // 30))
+    v0 = (case.tmr_start + k0) % m.TMR_MOD
+    return 30 * (k0 + (-v0) % period)
+
+
+def timer_cycle(case, value, after=0):
+    k0 = max(1, -(-after // 30))
+    v0 = (case.tmr_start + k0) % m.TMR_MOD
+    return 30 * (k0 + (value - v0) % m.TMR_MOD)
+
+
+def slot_number(case, cycle):
+    value = (case.tmr_start + cycle // 30) % m.TMR_MOD
+    return (value // m.SLOT_CHIPS) % 15
+
+
+# common steps
+
+def bring_up(case, table=None, release=24):
+    case.events.append(m.Event("time", m.EV_RESET_CORE, release, addr=1))
+    case.events.append(m.Event("time", m.EV_RESET_CFG, release, addr=1))
+    case.at(release + 8)
+    case.read(m.REG_ID, m.ID_VALUE)
+    case.read(m.REG_CONFIG, 0x2420)
+    case.read(m.REG_STATUS, 0x24)
+    if table is not None:
+        case.load_table(table)
+    case.write(m.REG_CTRL, 1)
+    case.sync()
+
+
+def finish(case, drain=4000):
+    case.read(m.REG_STATUS, 0x24, mask=0x01FF033F)
+    case.read(m.REG_DROPPED, 0)
+    case.sync()
+    case.end(drain)
+
+
+# runs
+
+def run_workload():
+    case = Case("workload", seed=11, length=1_450_000)
+    case.timer(100 * m.SLOT_CHIPS - 300)
+    table = random_table(case.rng)
+    frame_offset = 5120 * 4 + 1377
+    cell = WcdmaCell(group=37, code=5, frame_offset=frame_offset, table=table)
+    case.samples(7, WCDMA_INTERVAL, cell, noise=20.0)
+    bring_up(case, table)
+    tau = frame_offset % 5120
+
+    # step 1 over a whole slot, two periods
+    first_tick = slot_tick_cycle(case, 0)
+    case.at(first_tick + 600)
+    case.note(1)
+    case.send(1, m.PSC, positions=5120, periods=2, offset=0, region=0, shift=6)
+    for k in range(4):
+        case.wait(30_000)
+        case.read(m.REG_STATUS, 0x100, mask=0x100)
+        case.read(m.REG_SAMPLES, mode=READ_SAMPLES)
+    case.wait_report(1)
+    case.read(m.REG_PASS_CYCLES, mode=READ_FIGURE_STEP1)
+    case.sync()
+
+    # step 2 on the peak over a whole frame
+    case.note(2)
+    case.send(2, m.SSC, positions=1, periods=15, offset=tau, region=5200, shift=6)
+    case.wait_report(2)
+
+    # step 3 on three positions around the peak
+    step3 = slot_tick_cycle(case, 1_280_000) + 30_000
+    case.before.append(((2, m.DONE), step3))
+    case.at(step3)
+    case.note(3)
+    slot = slot_number(case, step3)
+    phase = m.SLOT_CHIPS * ((slot - frame_offset // 5120) % 15)
+    case.send(3, m.SCR, positions=3, periods=2, offset=tau - 1, region=5300, shift=6, group=37,
+              phase=phase)
+    case.wait_report(3)
+    finish(case)
+    return case
+
+
+
+def full_scale_pattern(rng):
+    """One slot of full-scale samples with two PSC bursts at the extremes of I and Q."""
+    i = rng.choice([-128, 127], 5120)
+    q = rng.choice([-128, 127], 5120)
+    a = m.psc_code()
+    for c in range(256):
+        for h in (0, 1):
+            i[96 + 2 * c + h] = -128 * a[c] if a[c] > 0 else 127
+            q[96 + 2 * c + h] = -128 * a[c] if a[c] > 0 else 127
+            i[700 + 2 * c + h] = -128 if a[c] > 0 else 127
+            q[700 + 2 * c + h] = 127 if a[c] > 0 else -128
+    return i, q
+
+
+def run_searches():
+    case = Case("searches", seed=23, length=320_000)
+    case.timer(50 * m.SLOT_CHIPS - 400)
+    table = random_table(case.rng)
+    tick1 = slot_tick_cycle(case, 1)
+    tick2 = tick1 + SLOT_CYCLES
+    tick3 = tick2 + SLOT_CYCLES
+
+    # full-scale samples, three a slot's worth between ticks so that every anchor sees the same slot
+    case.samples(7, WCDMA_INTERVAL, None, noise=20.0)
+    case.samples(tick1, 3, values=full_scale_pattern(case.rng))
+    bring_up(case, table)
+    case.at(tick1 + 600)
+    case.note(1)
+    case.send(1, m.PSC, positions=70, periods=5, offset=90, region=0, shift=9)
+    case.wait_report(1)
+    case.at(tick2 + 600)
+    case.send(2, m.PSC, positions=70, periods=1, offset=680, region=100, shift=0)
+    case.send(3, m.PSC, positions=64, periods=2, offset=90, region=200, shift=15)
+    case.send(4, m.PSC, positions=70, periods=1, offset=680, region=300, shift=10)
+    case.wait_report(3)
+    case.wait_report(4)
+
+    # a cell at three times the sample rate, from the next tick
+    frame_offset = 5120 * 9 + 2411
+    cell = WcdmaCell(group=12, code=3, frame_offset=frame_offset, table=table, psc_amp=10, ssc_amp=10)
+    case.samples(tick3, 3, cell, noise=16.0, indexed=True)
+    tau = frame_offset % 5120
+    case.at(tick3 + 600)
+    case.note(2)
+    case.send(5, m.PSC, positions=100, periods=1, offset=tau - 50, region=400, shift=6)
+    case.send(6, m.SSC, positions=1, periods=4, offset=tau, region=520, shift=6)
+    case.wait_report(6)
+
+    # the ring holds two slots at this rate, so step 3 takes the next tick, five cell slots on
+    chip = ((3 * 5120 * 5 // 3 + tau - frame_offset) % 76_800) // 2
+    case.at(tick3 + SLOT_CYCLES + 600)
+    case.note(3)
+    case.send(8, m.SCR, positions=2, periods=1, offset=tau, region=570, shift=5, group=40, phase=38_300)
+    case.send(7, m.SCR, positions=3, periods=3, offset=tau - 1, region=540, shift=6, group=12, phase=chip)
+    for job_id in (7, 8):
+        case.wait_report(job_id)
+    finish(case)
+    return case
+
+
+def run_tdscdma():
+    case = Case("tdscdma", seed=37, length=150_000)
+    case.timer(20 * m.SUBFRAME_CHIPS - 300)
+    table = random_table(case.rng)
+    td = TdCell(syncdl=21, midamble=9, offset=333, table=table)
+    case.samples(11, TDSCDMA_INTERVAL, td, noise=18.0)
+    bring_up(case, table)
+    tick = case_tick(case, 1, m.SUBFRAME_CHIPS)
+    sync_at = 1792 + 333
+    mid_at = 736 + 333
+
+    # SYNC-DL over all 32 codes in sets of eight, and once as one set
+    case.at(tick + 600)
+    case.note(1)
+    for n in range(4):
+        case.send(1 + n, m.SYNCDL, positions=32, offset=sync_at - 16, region=256 * n, shift=5,
+                  codes=8, code_first=8 * n)
+    case.wait(400)
+    case.send(5, m.SYNCDL, positions=8, offset=sync_at - 4, region=1024, shift=5, codes=32, code_first=0)
+    case.wait_report(5)
+
+    # midambles over all 16 codes, as one set and in sets of four
+    case.note(2)
+    case.send(6, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1280, shift=6, codes=16, code_first=0)
+    case.wait(400)
+    for n in range(4):
+        case.send(7 + n, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1536 + 64 * n, shift=6,
+                  codes=4, code_first=4 * n)
+    case.wait_report(10)
+
+    # table writes to the midambles while a long SYNC-DL job reads the table
+    case.at(tick + 110_000)
+    case.note(3)
+    case.send(11, m.SYNCDL, positions=1024, offset=1200, region=2048, shift=5, codes=1, code_first=21)
+    case.wait(200)
+    new_table = list(table)
+    for word in range(184, 192):
+        new_table[word] = (table[word] & 0x0FFF0FFF) | (int(case.rng.integers(0, 1 << 32)) & 0xF000F000)
+        case.write(m.REG_TABLE + 4 * word, new_table[word], limit=53)
+    case.sync()
+    for word in range(184, 192):
+        case.read(m.REG_TABLE + 4 * word, mode=READ_SHADOW)
+    case.sync()
+    case.note(4)
+    case.send(12, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3200, shift=6, codes=4, code_first=12)
+    case.send(13, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3300, shift=6, codes=16, code_first=0)
+    case.wait_report(11)
+    case.wait_report(13)
+    finish(case)
+    return case
+
+
+
+def timer_value(case, cycle):
+    return (case.tmr_start + cycle // 30) % m.TMR_MOD
+
+
+def gap_fields(case, open_cycle, slots, anchor_after=10):
+    start = timer_value(case, open_cycle)
+    return dict(gap=1, win_start=start, win_end=(start + slots * m.SLOT_CHIPS) % m.TMR_MOD,
+                anchor_time=(start + anchor_after) % m.TMR_MOD)
+
+
+def peak_index(expected, job_id):
+    for words, _, _ in expected:
+        if words[0] & 0xFF == job_id and (words[0] >> 12) & 0xF == m.DONE:
+            return (words[1] >> 32) & 0x1FFF
+    return None
+
+
+def run_gap():
+    case = Case("gap", seed=41, length=850_000)
+    case.timer(200 * m.SLOT_CHIPS - 500)
+    table = random_table(case.rng)
+    slot_offset = 1900
+    wcdma = SlotPsc(slot_offset, case.rng, paths=((3, 0.5), (41, 0.3)))
+    tick = slot_tick_cycle(case, 1)
+    case.samples(7, WCDMA_INTERVAL, wcdma, noise=0.0)
+    bring_up(case, table)
+
+    # step 1 over three slots, preempted by a long TD-SCDMA gap job with its own sample rate
+    case.at(tick + 600)
+    case.note(1)
+    case.send(1, m.PSC, positions=5120, periods=2, offset=0, region=0, shift=6)
+    open1 = tick + 107_490
+    anchor1 = open1 + 30 * 100
+    td_start = open1 - 300
+    td_first = -(-(anchor1 - td_start) // TDSCDMA_INTERVAL) * TDSCDMA_INTERVAL + td_start
+    anchor_half_chip = (td_first + 30 * case.tmr_start) // 45
+    delay = 3000
+    td = TdCell(syncdl=5, midamble=11, offset=(anchor_half_chip + delay - 736) % 12_800, table=table)
+    case.samples(td_start, TDSCDMA_INTERVAL, td, noise=16.0)
+    wcdma_back = td_first + (delay + 400) * TDSCDMA_INTERVAL
+    case.samples(wcdma_back - wcdma_back % 15 + 4, WCDMA_INTERVAL, wcdma, noise=0.0)
+    fields = gap_fields(case, open1, 3, anchor_after=100)
+    case.send(2, m.MIDAMBLE, positions=16, offset=delay - 8, region=5200, shift=6, codes=16, code_first=0, **fields)
+    case.at(open1 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.read(m.REG_STATUS, 0x300, mask=0x300)
+    case.wait_report(2)
+    case.wait_report(1)
+
+    # a gap window opening in a readout, then in the last period
+    tick_a = slot_tick_cycle(case, 420_000)
+    case.at(tick_a + 60_000)
+    case.note(2)
+    case.send(3, m.PSC, positions=2048, periods=1, offset=0, region=2048, shift=6)
+    open3 = case_tick(case, tick_a + 60_000 + 17_500, 1)
+    case.send(4, m.PSC, positions=64, periods=1, offset=0, region=5300, shift=6, **gap_fields(case, open3, 1))
+    case.wait_report(4)
+    case.wait_report(3)
+    tick_b = tick_a + SLOT_CYCLES
+    case.at(tick_b + 45_000)
+    case.send(5, m.PSC, positions=2048, periods=1, offset=0, region=2048, shift=7)
+    open5 = case_tick(case, tick_b + 45_000 + 8000, 1)
+    case.send(6, m.PSC, positions=64, periods=1, offset=0, region=5400, shift=6, **gap_fields(case, open5, 1))
+    case.at(open5 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.wait_report(6)
+    case.wait_report(5)
+
+    # a gap descriptor behind a full normal queue, with rpt_ready low across the window
+    tick_c = tick_b + 2 * SLOT_CYCLES
+    case.at(tick_c + 600)
+    case.note(3)
+    case.rpt_ready(tick_c, 0)
+    case.send(7, m.PSC, positions=1024, periods=1, offset=1000, region=0, shift=6)
+    case.wait(400)
+    for n in range(4):
+        case.send(8 + n, m.PSC, positions=32, periods=1, offset=slot_offset - 8, region=5500 + 32 * n, shift=6)
+    case.send(12, m.PSC, positions=32, periods=1, offset=0, region=5700, shift=6)
+    open13 = case_tick(case, tick_c + 12_000, 1)
+    case.rpt_ready(tick_c + 110_000, 1)
+    case.send(13, m.PSC, positions=64, periods=1, offset=0, region=5800, shift=6, **gap_fields(case, open13, 1))
+    case.wait(100)
+    for n in range(225):
+        case.job(m.descriptor_beats(30 + n, 7))
+    case.at(open13 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    for job_id in (7, 8, 9, 10, 11, 13):
+        case.wait_report(job_id)
+    finish(case)
+    case.checks.append(lambda expected: peak_index(expected, 1) == slot_offset)
+    return case
+
+
+
+def bad_descriptors():
+    """(job_id, beats, last beat) of one descriptor per BAD rule."""
+    d = m.descriptor_beats
+    cases = [
+        (1, d(1, 5, positions=4)), (2, d(2, 6, positions=4)), (3, d(3, 7, positions=4)),
+        (4, d(4, m.PSC, positions=0)), (5, d(5, m.PSC, positions=4, periods=0)),
+        (6, d(6, m.PSC, positions=4, offset=6144)), (7, d(7, m.PSC, positions=4, region=6144)),
+        (8, d(8, m.PSC, positions=145, region=6000)), (9, d(9, m.SSC, positions=1, region=6130)),
+        (10, d(10, m.SCR, positions=6, region=6100)), (11, d(11, m.SCR, positions=3, phase=38_400)),
+        (12, d(12, m.SSC, positions=2)), (13, d(13, m.SYNCDL, positions=4, codes=3)),
+        (14, d(14, m.SYNCDL, positions=4, codes=0)), (15, d(15, m.SYNCDL, positions=4, codes=48)),
+        (16, d(16, m.SYNCDL, positions=4, codes=4, code_first=30)),
+        (17, d(17, m.MIDAMBLE, positions=4, codes=4, code_first=13)),
+        (18, d(18, m.MIDAMBLE, positions=4, codes=32)),
+        (19, d(19, m.PSC, positions=145, region=6000, periods=0)),
+    ]
+    out = [(job_id, beats, 3) for job_id, beats in cases]
+    good = d(20, m.PSC, positions=4)
+    out += [(20, good[:2], 1), (21, good[:1], 0), (22, good + [good[0]], 4), (26, good[:3], 2)]
+    return out
+
+
+def run_errors():
+    case = Case("errors", seed=53, length=580_000)
+    case.timer(300 * m.SLOT_CHIPS - 200)
+    table = random_table(case.rng)
+    slot_offset = 2222
+    wcdma = SlotPsc(slot_offset, case.rng)
+    tick = slot_tick_cycle(case, 1)
+    case.samples(7, WCDMA_INTERVAL, wcdma)
+    bring_up(case, table)
+
+    # one descriptor for each BAD rule, then legal ones at the edges of the rules
+    case.at(tick + 600)
+    case.note(1)
+    for job_id, beats, last in bad_descriptors():
+        case.job(beats, last_at=last)
+    junk = (0xFF00_E000_F800_0000, 0xFFFF_0000_0000_0000, 0x0FFF_FFFF_FFFF_FFFF, 0xDEAD_BEEF_0BAD_F00D)
+    case.send(23, m.PSC, positions=145, region=5999, offset=slot_offset - 70, shift=6)
+    case.send(24, m.PSC, positions=8, region=100, offset=slot_offset - 4, shift=6, junk=junk)
+    case.send(25, m.PSC, positions=8, region=200, offset=slot_offset - 4, shift=6, codes=17, code_first=9)
+    case.send(27, m.SCR, positions=1, region=300, offset=slot_offset, shift=6, phase=38_399, group=63)
+    for job_id in (23, 24, 25, 27):
+        case.wait_report(job_id)
+
+    # a full normal queue
+    case.note(2)
+    case.send(30, m.PSC, positions=1024, periods=1, offset=0, region=0, shift=6)
+    case.wait(400)
+    for n in range(4):
+        case.send(31 + n, m.PSC, positions=16, offset=slot_offset - 8, region=5200 + 16 * n, shift=6)
+    case.send(35, m.PSC, positions=16, offset=0, region=5300, shift=6)
+    case.wait_report(34)
+
+    # a gap job whose region overlaps the saved job's, then two SSC jobs
+    tick_c = slot_tick_cycle(case, 80_000)
+    case.at(tick_c + 45_000)
+    case.note(3)
+    case.send(40, m.PSC, positions=2048, periods=1, offset=0, region=1000, shift=6)
+    open41 = case_tick(case, tick_c + 53_000, 1)
+    case.send(41, m.PSC, positions=32, periods=1, offset=0, region=3000, shift=6, **gap_fields(case, open41, 1))
+    case.wait_report(41, m.OVERLAP)
+    case.wait_report(40)
+    tick_s = slot_tick_cycle(case, 205_000)
+    case.at(tick_s + 600)
+    case.send(42, m.SSC, positions=1, periods=2, offset=slot_offset, region=4000, shift=6)
+    open43 = case_tick(case, tick_s + 50_000, 1)
+    case.send(43, m.SSC, positions=1, periods=1, offset=slot_offset, region=4100, shift=6,
+              **gap_fields(case, open43, 1))
+    case.wait_report(43, m.OVERLAP)
+    case.wait_report(42)
+
+    # samples faster than the array can follow
+    tick_d = slot_tick_cycle(case, 360_000)
+    case.samples(tick_d, 3, None, noise=30.0)
+    case.samples(tick_d + 40_005, WCDMA_INTERVAL, wcdma)
+    case.at(tick_d + 600)
+    case.note(4)
+    case.send(44, m.PSC, positions=5120, periods=1, offset=0, region=0, shift=6)
+    case.wait_report(44, m.OVERRUN)
+
+    # rejections with rpt_ready low: the gap reserve, then DROPPED
+    start_e = tick_d + 50_000
+    case.rpt_ready(start_e, 0)
+    case.at(start_e + 200)
+    case.note(5)
+    open50 = case_tick(case, start_e + 20_000, 1)
+    case.send(50, m.PSC, positions=32, periods=1, offset=0, region=5400, shift=6, **gap_fields(case, open50, 1))
+    for n in range(222):
+        case.job(m.descriptor_beats(n, 6))
+    case.send(51, m.PSC, positions=32, periods=1, offset=0, region=5500, shift=6, **gap_fields(case, open50, 1))
+    for n in range(222, 242):
+        case.job(m.descriptor_beats(n, 6))
+    case.wait(3000)
+    case.read(m.REG_DROPPED, 4)
+    case.read(m.REG_STATUS, 0x00EF_0000, mask=0x01FF_0000)
+    case.at(open50 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.rpt_ready(open50 + 14_000, 1)
+
+    # a gap window that opens and closes while another gap job waits for its anchor
+    open60 = case_tick(case, open50 + 40_000, 1)
+    case.at(open60 - 10_000)
+    case.note(6)
+    case.send(60, m.PSC, positions=64, periods=1, offset=0, region=5600, shift=6,
+              **gap_fields(case, open60, 2, anchor_after=1500))
+    case.send(61, m.PSC, positions=64, periods=1, offset=0, region=5700, shift=6,
+              **dict(gap_fields(case, open60 + 9000, 1), win_end=(timer_value(case, open60 + 9000) + 300) % m.TMR_MOD))
+    case.send(62, m.PSC, positions=64, periods=1, offset=0, region=5800, shift=6, **gap_fields(case, open60 + 9000, 1))
+    case.at(open60 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.wait_report(61, m.MISSED)
+    case.wait_report(60)
+    finish(case)
+    return case
+
+
+
+def ssc_peak(expected, job_id):
+    index = peak_index(expected, job_id)
+    return None if index is None else divmod(index, 15)
+
+
+def run_wrap():
+    case = Case("wrap", seed=67, length=620_000)
+    case.timer(m.TMR_MOD - 2 * m.SLOT_CHIPS - 500)
+    table = random_table(case.rng)
+    frame_offset = 5120 * 6 + 1500
+    cell = WcdmaCell(group=45, code=2, frame_offset=frame_offset, table=table)
+    tau = frame_offset % 5120
+    tick = slot_tick_cycle(case, 1)
+    case.samples(7, WCDMA_INTERVAL, cell, noise=18.0)
+    bring_up(case, table)
+
+    # step 1 resumed after a TD-SCDMA gap that spans the timer wrap
+    case.at(tick + 600)
+    case.note(1)
+    case.send(1, m.PSC, positions=1024, periods=3, offset=tau - 500, region=0, shift=6)
+    open2 = tick + 55_020
+    wrap = timer_cycle(case, 0, 1)
+    anchor2 = wrap + 30 * 300
+    td_start = open2 - 300
+    td_first = -(-(anchor2 - td_start) // TDSCDMA_INTERVAL) * TDSCDMA_INTERVAL + td_start
+    anchor_half_chip = (td_first + 30 * case.tmr_start) // 45
+    delay = 800
+    td = TdCell(syncdl=13, midamble=3, offset=(anchor_half_chip + delay - 1792) % 12_800, table=table)
+    case.samples(td_start, TDSCDMA_INTERVAL, td, noise=16.0)
+    back = td_first + (delay + 400) * TDSCDMA_INTERVAL
+    case.samples(back - back % 15 + 7, WCDMA_INTERVAL, cell, noise=18.0)
+    start = timer_value(case, open2)
+    case.send(2, m.SYNCDL, positions=32, offset=delay - 16, region=4000, shift=5, codes=8, code_first=8,
+              gap=1, win_start=start, win_end=1500, anchor_time=300)
+    case.at(open2 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.read(m.REG_STATUS, 0x300, mask=0x300)
+    case.wait_report(2)
+    case.wait_report(1)
+
+    # step 2 preempted between two periods keeps its frame phase
+    tick_s = slot_tick_cycle(case, 330_000)
+    case.at(tick_s + 600)
+    case.note(2)
+    case.send(3, m.SSC, positions=1, periods=3, offset=tau, region=4500, shift=6)
+    open4 = case_tick(case, tick_s + 50_000, 1)
+    case.send(4, m.PSC, positions=64, periods=1, offset=0, region=4600, shift=6, **gap_fields(case, open4, 1))
+    case.at(open4 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.wait_report(4)
+    case.wait_report(3)
+    finish(case)
+    case.checks.append(lambda expected: peak_index(expected, 1) == 500)
+    case.checks.append(lambda expected: ssc_peak(expected, 3) == (45, (-(frame_offset // 5120)) % 15))
+    return case
+
+
+
+def run_axi():
+    case = Case("axi", seed=71, length=100_000)
+    case.timer(10 * m.SLOT_CHIPS - 100)
+    tick = slot_tick_cycle(case, 1)
+    case.samples(7, WCDMA_INTERVAL, SlotPsc(900, case.rng))
+    case.events.append(m.Event("time", m.EV_RESET_CORE, 24, addr=1))
+    case.events.append(m.Event("time", m.EV_RESET_CFG, 24, addr=1))
+    case.at(32)
+    case.note(1)
+
+    # reset values
+    registers = [(m.REG_ID, m.ID_VALUE), (m.REG_CONFIG, 0x2420), (m.REG_CTRL, 0), (m.REG_STATUS, 0x24),
+                 (m.REG_DROPPED, 0), (m.REG_PASS_CYCLES, 0), (m.REG_PREEMPT_CYCLES, 0)]
+    for addr, value in registers:
+        case.read(addr, value)
+    case.read(m.REG_SAMPLES, mode=READ_SAMPLES)
+
+    # read-only registers ignore writes
+    for addr, value in registers:
+        if addr != m.REG_CTRL:
+            case.write(addr, 0xFFFF_FFFF)
+            case.read(addr, value)
+    case.write(m.REG_SAMPLES, 0)
+    case.read(m.REG_SAMPLES, mode=READ_SAMPLES)
+
+    # CTRL keeps bit 0 only, with byte strobes
+    case.note(2)
+    for data, strobe in ((0xFFFF_FFFF, 0xF), (0, 0xE), (0, 0x1), (0x0000_0101, 0x2), (0x0000_0001, 0x1), (0, 0xF)):
+        case.write(m.REG_CTRL, data, strobe=strobe)
+        case.read(m.REG_CTRL, mode=READ_SHADOW)
+
+    # code table words with every strobe pattern
+    case.note(3)
+    case.write(m.REG_TABLE, 0x0123_4567)
+    for strobe in range(16):
+        case.write(m.REG_TABLE, 0x1111_1111 * ((strobe + 3) % 16), strobe=strobe)
+        case.read(m.REG_TABLE, mode=READ_SHADOW)
+    words = [int(w) for w in case.rng.integers(0, 1 << 32, 256, dtype=np.int64)]
+    for n, word in enumerate(words):
+        case.write(m.REG_TABLE + 4 * n, word, aw_delay=n % 3, w_delay=(n // 3) % 3)
+    for n in range(256):
+        case.read(m.REG_TABLE + 4 * n, mode=READ_SHADOW)
+    case.write(m.REG_TABLE + 4 * 255, 0xFFFF_0000, strobe=0xC)
+    case.read(m.REG_TABLE + 4 * 255, mode=READ_SHADOW)
+
+    # addresses outside the map
+    case.note(4)
+    for addr in (0x020, 0x024, 0x100, 0x3FC, 0x800, 0xA00, 0xFFC):
+        case.write(addr, 0x5A5A_5A5A, resp=SLVERR)
+        case.read(addr, 0, resp=SLVERR)
+    for addr, value in registers:
+        case.read(addr, value)
+
+    # a read and a write presented together: the write goes first
+    case.note(5)
+    case.write(m.REG_TABLE + 4 * 7, 0xCAFE_F00D, pair=True)
+    case.read(m.REG_TABLE + 4 * 7, 0xCAFE_F00D)
+    case.write(m.REG_CTRL, 1, pair=True)
+    case.read(m.REG_CTRL, 1)
+    case.write(m.REG_TABLE + 4 * 9, 0x1234_5678, strobe=0x3, pair=True)
+    case.read(m.REG_TABLE + 4 * 9, 0x5678, mask=0xFFFF)
+    case.sync()
+    case.read(m.REG_TABLE + 4 * 7, mode=READ_SHADOW)
+    case.read(m.REG_TABLE + 4 * 9, mode=READ_SHADOW)
+
+    # interrupt with a report waiting, then masked
+    case.note(6)
+    case.at(60_000)
+    case.rpt_ready(0, 0)
+    case.send(1, m.PSC, positions=1024, periods=1, offset=0, region=0, shift=6)
+    case.wait(1000)
+    case.read(m.REG_STATUS, 0x100, mask=0x100)
+    case.wait(16_000)
+    case.read(m.REG_STATUS, 0x0011_0024, mask=0x01FF_033F)
+    case.wait(200)
+    case.write(m.REG_CTRL, 0)
+    case.wait(200)
+    case.write(m.REG_CTRL, 1)
+    case.wait(200)
+    case.read(m.REG_PASS_CYCLES, mode=READ_PRINT)
+    case.sync()
+    case.rpt_ready(78_500, 1)
+    case.wait_report(1)
+    finish(case)
+    return case
+
+
+def sweep_write_reset(case, start, kind, words, length, gap=240):
+    """One table write per step, with the reset asserted one clk_core cycle later each step."""
+    for k, word in enumerate(words):
+        issue = start + k * gap
+        case.at(issue)
+        case.write(m.REG_TABLE + 4 * word, 0xA500_0000 | (k << 8) | word, any_resp=True)
+        fall = issue + k
+        if kind in ("core", "both"):
+            case.reset_core(fall, length)
+        if kind in ("cfg", "both"):
+            case.reset_cfg(fall, 16)
+        case.at(fall + length + 40)
+        case.read(m.REG_TABLE + 4 * word, mode=READ_SHADOW)
+        case.read(m.REG_CTRL, mode=READ_SHADOW)
+    return start + len(words) * gap
+
+
+def read_back_table(case):
+    for n in range(256):
+        case.read(m.REG_TABLE + 4 * n, mode=READ_SHADOW)
+    case.read(m.REG_CTRL, mode=READ_SHADOW)
+    case.sync()
+
+
+def run_reset(kind):
+    name = "reset_" + kind
+    case = Case(name, seed={"core": 81, "cfg": 83, "both": 89}[kind], length=190_000)
+    case.allow_optional = True
+    case.timer(40 * m.SLOT_CHIPS - 200)
+    table = random_table(case.rng)
+    tick = slot_tick_cycle(case, 1)
+    slot_offset = 1555
+    wcdma = SlotPsc(slot_offset, case.rng)
+    case.samples(7, WCDMA_INTERVAL, wcdma)
+    bring_up(case, table)
+    core_length = 16
+    # keep both reset edges five cycles or more from every sample
+    reset_at = tick + 30_013
+
+    # traffic: a step-1 job, reports draining, accesses to the spare table words
+    case.at(tick + 600)
+    case.note(1)
+    case.send(1, m.PSC, positions=5120, periods=1, offset=0, region=0, shift=6)
+    case.rpt_ready(tick, 2, prob=160)
+    case.at(reset_at - 2000)
+    for n in range(60):
+        word = 248 + n % 8
+        case.write(m.REG_TABLE + 4 * word, 0x5EED_0000 + n, any_resp=True)
+        case.read(m.REG_TABLE + 4 * word, mode=READ_SHADOW, any_resp=True)
+        case.read(m.REG_CTRL, mode=READ_SHADOW, any_resp=True)
+    case.read(m.REG_SAMPLES, mode=READ_SAMPLES, any_resp=True)
+
+    # the reset in the middle of it, then a descriptor and an access in the first cycle after it
+    release = reset_at + (core_length if kind != "cfg" else 16)
+    if kind in ("core", "both"):
+        case.reset_core(reset_at, core_length)
+    if kind in ("cfg", "both"):
+        case.reset_cfg(reset_at, 16)
+    case.mark(reset_at, 1)
+    case.at(release)
+    case.note(2)
+    if kind != "cfg":
+        case.job(m.descriptor_beats(2, 7))
+    case.read(m.REG_CTRL, mode=READ_SHADOW, any_resp=True)
+    case.write(m.REG_TABLE + 4 * 250, 0x600D_0000, any_resp=True)
+    case.read(m.REG_TABLE + 4 * 250, mode=READ_SHADOW, any_resp=True)
+    case.read(m.REG_SAMPLES, mode=READ_SAMPLES, any_resp=True)
+    case.sync()
+    if kind != "cfg":
+        case.wait_report(2, m.BAD)
+    else:
+        case.wait_report(1)
+
+    # a job after the reset, from the next tick
+    next_tick = slot_tick_cycle(case, release + 100)
+    case.at(next_tick + 600)
+    case.note(3)
+    case.send(3, m.PSC, positions=64, periods=1, offset=slot_offset - 32, region=100, shift=6)
+    case.wait_report(3)
+    case.read(m.REG_SAMPLES, mode=READ_SAMPLES)
+
+    # the reset swept over the cycles of a table write, with no samples to count
+    sweep = next_tick + 45_000
+    case.stop_samples(sweep - 100)
+    case.note(4)
+    words = list(range(200, 224))
+    done = sweep_write_reset(case, sweep, kind, words, core_length)
+    case.at(done + 200)
+    case.note(5)
+    read_back_table(case)
+    case.read(m.REG_ID, m.ID_VALUE)
+    case.end(2000)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "searches": run_searches,
+    "tdscdma": run_tdscdma,
+    "gap": run_gap,
+    "errors": run_errors,
+    "wrap": run_wrap,
+    "axi": run_axi,
+    "reset_core": lambda: run_reset("core"),
+    "reset_cfg": lambda: run_reset("cfg"),
+    "reset_both": lambda: run_reset("both"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases into tests/cases")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--profiles", type=int, default=8)
+    args = parser.parse_args()
+    check_codes()
+    for name in args.runs or list(RUNS):
+        case = RUNS[name]()
+        case.profiles = args.profiles
+        expected = case.expect()
+        for check in case.checks:
+            if not check(expected):
+                raise SystemExit("%s: a check on the expected reports fails" % name)
+        case.save(expected)
+        summarize(case, expected)
+
+
+def summarize(case, expected):
+    for words, optional, seq in expected:
+        if len(words) > 1 or optional:
+            print("    %s%s" % (describe(list(words)), " (optional)" if optional else ""))
+    spans = []
+    for profile, sim in case.results:
+        spans.append("%s %d" % (profile.name, max([r.end for r in sim.delivered] or [0])))
+    print("    last report: " + ", ".join(spans))
+
+
+if __name__ == "__main__":
+    main()
