@@ -50,6 +50,7 @@ module srch_code (
   logic        is_midamble;
   logic        is_table;
   logic        loading;
+  logic        load_direct;
   logic        started;
   logic        chips_valid;
   logic        advance;
@@ -61,9 +62,10 @@ module srch_code (
   logic        scr_load;
   logic        scr_hit;
   logic        scr_start;
+  logic        scr_recall;
   logic        scr_finish;
-  logic        scr_restore;
   logic        scr_advance;
+  logic        scr_keep;
   logic        scr_loaded;
   logic        jumping;
   logic        key_valid;
@@ -71,6 +73,9 @@ module srch_code (
   logic [15:0] key_phase;
   logic [15:0] frame_index;
   logic        frame_end;
+  logic [15:0] frame_next;
+  logic [15:0] kept_index;
+  logic [15:0] kept_chips;
   logic        x_settled;
   logic        y_settled;
   logic [7:0]  x_real;
@@ -133,6 +138,7 @@ module srch_code (
 
   // stream control
   assign started = !loading && !cg_ready;
+  assign load_direct = cg_load && (cg_type == TYPE_PSC || cg_type == TYPE_SSC || scr_recall);
 
   always_comb
     if (is_scr)
@@ -149,7 +155,11 @@ module srch_code (
       loading <= 1'b0;
       cg_ready <= 1'b0;
     end
-    else if (cg_load || refetch) begin
+    else if (cg_load) begin
+      loading <= !load_direct;
+      cg_ready <= load_direct;
+    end
+    else if (refetch) begin
       loading <= 1'b1;
       cg_ready <= 1'b0;
     end
@@ -177,9 +187,13 @@ module srch_code (
     endcase
   end
 
+  // Chip 0 of the PSC and of every SSC is +1 on all streams. With these and a
+  // recalled SCR start, chip 0 is shown in the cycle after cg_load.
   always_ff @(posedge clk)
     if (!rst_n)
       cg_chips <= '0;
+    else if (load_direct)
+      cg_chips <= {48'd0, scr_recall ? kept_chips : 16'd0};
     else if (advance)
       cg_chips <= next_chips;
 
@@ -188,7 +202,7 @@ module srch_code (
     if (!rst_n)
       chip_index <= '0;
     else if (cg_load)
-      chip_index <= '0;
+      chip_index <= 8'd1;
     else if (advance)
       chip_index <= chip_index + 8'd1;
 
@@ -202,23 +216,29 @@ module srch_code (
   assign scr_load = cg_load && cg_type == TYPE_SCR;
   assign scr_hit = key_valid && cg_group == key_group && cg_phase == key_phase;
   assign scr_start = scr_load && !scr_hit;
+  assign scr_recall = scr_load && scr_hit;
   assign scr_finish = jumping && x_settled && y_settled;
-  assign scr_restore = (scr_load && scr_hit) || scr_finish;
   assign scr_advance = advance && is_scr;
+  assign scr_keep = is_scr && loading && scr_loaded;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       jumping <= 1'b0;
-      key_valid <= 1'b0;
-    end
-    else if (scr_start) begin
+    else if (scr_start)
       jumping <= 1'b1;
-      key_valid <= 1'b0;
-    end
-    else if (scr_finish) begin
+    else if (scr_finish)
       jumping <= 1'b0;
+
+  // The start is saved in the cycle after its jump ends, in which the
+  // generators hold chip 0. A load at the end of the jump drops it, and the
+  // next load of that start jumps again.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      key_valid <= 1'b0;
+    else if (scr_start)
+      key_valid <= 1'b0;
+    else if (scr_keep)
       key_valid <= 1'b1;
-    end
 
   always_ff @(posedge clk)
     if (scr_start) begin
@@ -234,14 +254,24 @@ module srch_code (
     else if (scr_finish)
       scr_loaded <= 1'b1;
 
+  // keep chip 0 and the frame position of chip 1
+  always_ff @(posedge clk)
+    if (scr_keep) begin
+      kept_chips <= next_chips[15:0];
+      kept_index <= frame_next;
+    end
+
   // frame position of the running state
   assign frame_end = frame_index == FRAME_LAST;
+  assign frame_next = frame_end ? 16'd0 : frame_index + 16'd1;
 
   always_ff @(posedge clk)
-    if (scr_restore)
+    if (scr_recall)
+      frame_index <= kept_index;
+    else if (scr_finish)
       frame_index <= key_phase;
     else if (scr_advance)
-      frame_index <= frame_end ? 16'd0 : frame_index + 16'd1;
+      frame_index <= frame_next;
 
   // x runs n = 128 x group chips ahead of y, and stream m adds 16 x m
   srch_code_lfsr #(
@@ -255,7 +285,9 @@ module srch_code (
     .start(scr_start),
     .distance(cg_phase + {3'd0, cg_group, 7'd0}),
     .settled(x_settled),
-    .restore(scr_restore),
+    .restore(scr_finish),
+    .keep(scr_keep),
+    .recall(scr_recall),
     .advance(scr_advance),
     .wrap(frame_end),
     .real_part(x_real),
@@ -273,7 +305,9 @@ module srch_code (
     .start(scr_start),
     .distance(cg_phase),
     .settled(y_settled),
-    .restore(scr_restore),
+    .restore(scr_finish),
+    .keep(scr_keep),
+    .recall(scr_recall),
     .advance(scr_advance),
     .wrap(frame_end),
     .real_part(y_real),

@@ -12,6 +12,8 @@ module srch_code_lfsr #(
   input  logic [15:0]        distance,
   output logic               settled,
   input  logic               restore,
+  input  logic               keep,
+  input  logic               recall,
   input  logic               advance,
   input  logic               wrap,
   output logic [STREAMS-1:0] real_part,
@@ -66,6 +68,8 @@ module srch_code_lfsr #(
   logic [17:0] jump_near;
   logic [17:0] run_next;
   logic [17:0] run_wrapped;
+  logic [17:0] run_following;
+  logic [17:0] kept_state;
   logic        far;
   logic        near;
 
@@ -111,10 +115,19 @@ module srch_code_lfsr #(
       jump_state <= jump_near;
 
   // running state
+  assign run_following = wrap ? run_wrapped : run_next;
+
   always_ff @(posedge clk)
-    if (restore)
+    if (recall)
+      run_state <= kept_state;
+    else if (restore)
       run_state <= jump_state;
     else if (advance)
-      run_state <= wrap ? run_wrapped : run_next;
+      run_state <= run_following;
+
+  // keep the state of chip 1 after a restore
+  always_ff @(posedge clk)
+    if (keep)
+      kept_state <= run_following;
 
 endmodule
