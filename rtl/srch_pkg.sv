@@ -29,10 +29,23 @@ package srch_pkg;
   localparam int SLOT_CHIPS = 2560;
   localparam int SUBFRAME_CHIPS = 19200;
   localparam int SLOTS_PER_FRAME = 15;
+  localparam int TMR_HALF = 518400;
+  localparam int FRAME_CHIPS = 38400;
 
   // periods in samples
   localparam int PERIOD_WCDMA = 5120;
   localparam int PERIOD_TDSCDMA = 12800;
+
+  // batch lengths in chips
+  localparam int BATCH_CHIPS_WCDMA = 256;
+  localparam int BATCH_CHIPS_SYNCDL = 64;
+  localparam int BATCH_CHIPS_MIDAMBLE = 128;
+
+  // code sets
+  localparam int SSC_CODES = 16;
+  localparam int SCR_CODES = 8;
+  localparam int SYNCDL_CODES = 32;
+  localparam int MIDAMBLE_CODES = 16;
 
   // energy memory
   localparam int ENERGIES = 6144;
@@ -43,6 +56,7 @@ package srch_pkg;
   localparam int GAP_DEPTH = 2;
   localparam int QUEUE_WORDS = 256;
   localparam int REPORT_WORDS = 17;
+  localparam int REPORT_ENTRIES = 16;
 
   // register map
   localparam logic [31:0] ID_VALUE = 32'h5352_4348;
