@@ -281,10 +281,10 @@ Group decoder
      - in
      - 1
      - level: stop at the end of the current group
-   * - upd_busy, upd_done
+   * - upd_done
      - out
      - 1
-     - update running (also while paused), pulse when the update has ended
+     - pulse when the update has ended
    * - upd_paused
      - out
      - 1
@@ -354,10 +354,10 @@ The peak sorter keeps a list of 16 (value, index) pairs in descending value orde
      - out
      - 1
      - pulse: the report is in the queue
-   * - q_free
+   * - q_words
      - out
      - 9
-     - free words in the queue, updated the cycle after each write or read
+     - words written and not yet sent, for STATUS
    * - q_reports
      - out
      - 1
@@ -373,6 +373,74 @@ Scheduler and configuration
 srch_sched owns the job port, the descriptor checks, both queues, the save slot, the reserve of the measurement queue and DROPPED. It drives the array's batch commands, the readout streams (routing the accumulator's stream to the group decoder or the sorter), the group decoder, the sorter's clear and the report requests. It gives srch_cfg the STATUS fields and DROPPED.
 
 srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR.
+
+Clocking and timing plan
+------------------------
+
+clk_core (8.68 ns) and clk_cfg (17.36 ns) enter on their own ports. Both are created on their ports with edges at 0 and are timed together, so a path between them gets one clk_core period. The chip's clock generator keeps clk_cfg's rising edges within 100 ps of clk_core's, and the constraints add those 100 ps to the uncertainty between the two clocks. The layout reports the difference between the two trees' insertion delays, which the crossing paths see as skew.
+
+.. list-table:: Timing targets
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - setup corner
+     - slow, 1.08 V, 125 C, 5% OCV on cells and nets, late cell derate 1.05 x 1.06 = 1.113
+   * - hold corners
+     - slow and fast, 5% OCV (the slow corner keeps the aging derate on its late side, which is stricter than required)
+   * - uncertainty
+     - setup 0.26 ns (clk_core) and 0.52 ns (clk_cfg), hold 0.05 ns, plus 0.1 ns between the clocks
+   * - port budgets (func)
+     - samples 3.1 ns, timer, job and report ports 3.9 ns, AXI4-Lite 8.7 ns, minimum 0 ns, against the mean clock arrival at the registers
+   * - scan shift
+     - both clocks 50 ns, every port 20 ns
+   * - transitions
+     - 0.6 ns on data, 0.3 ns on clock nets in the constraints, clock tree built to 0.2 ns at the slow corner
+
+The 512-word read sets the period. The macro's access time at the slow corner is 6.46 to 6.52 ns at the expected loads and slews, 7.19 to 7.26 ns with the 1.113 derate. With 0.26 ns of uncertainty and about 0.3 ns of setup for the scan flop that captures the data, about 0.7 ns remain for the wire, OCV on the unshared clock branches and skew. Every macro's data output therefore goes straight into a register next to its pins, and each macro's clock pin and its read registers form one skew group held within 0.2 ns. The window's tap broadcast, the code streams and the lane controls cross the array through one register stage per lane group.
+
+The macro inputs' hold time at the slow corner is 0.85 to 1.01 ns, so about 800 driven macro pins need hold padding of about two delay cells each. The cell budget carries them.
+
+End-of-life set-up
+------------------
+
+The part must qualify to AEC-Q100 grade 1 for fifteen years. A script derives the end-of-life set-up from the installed kit at build time and writes it under build/eol/. It only tightens: each transition limit is the smaller of the kit's and the requirement's, and each derate is at least the requirement's. It writes the derates by corner, the transition limits, and a non-default rule at twice the kit's minimum width and spacing on Metal4 and Metal5. The clock step assigns that rule to every clock net above the leaf buffers and confines those nets to Metal4 and Metal5. A clock-routing report lists every such net with its layers and widths from the routed database.
+
+Scan and clock gating
+---------------------
+
+Full scan uses four chains: chains 0 to 2 on clk_core and chain 3 on clk_cfg, so no chain crosses domains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. scan_en gets its own buffer tree. In scan mode the reset synchronizers pass their pins through, so the tester controls the resets.
+
+Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on scan_en. They sit at the lane groups, the window, the sorter and the group decoder, each enabled from registers while its unit works.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros, and fixed at RTL freeze. The ten macros take 1.185 mm2.
+
+Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 and the hypothesis memories H0, H1 stand in a column against the west core edge, from the north edge down, 1,212 um tall with their channels. The energy memories E0, E1, E2 and the queue Q0 stand in a column against the east edge, 1,013 um tall. The code table C0 stands at the north edge in the middle, next to the lanes that read it. A channel of 80 um lies below every macro for its pins and interface registers, and no channel drains through a strip narrower than 150 um.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - south band, west
+     - sample capture, next to the smp_ pins
+   * - middle, upper
+     - window and lanes, next to the ring's channels and C0
+   * - middle, lower west
+     - group decoder, next to H0 and H1
+   * - middle, east
+     - energy and accumulation, next to E0 to E2
+   * - south band, east
+     - peak sorter and reports, next to Q0 and the rpt_ pins
+   * - south band, centre
+     - scheduler, configuration, timer
+
+Pins run west to east in interface order: smp_, clk_core, rst_core_n, tmr_, job_, scan_, clk_cfg, rst_cfg_n, cfg_, rpt_. The bit order inside each group is the project's own pin order, kept in the flow's pin-order file.
+
+The power grid uses Metal1 rails, Metal5 horizontal and TopMetal1 vertical straps, and Metal5 straps across each SRAM to its Metal4 supply pins. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the chip. Static IR drop is held to 2% per rail, fed where the chip's TopMetal2 straps would cross TopMetal1, and current density is held to the technology LEF's DC limits.
 
 Reference model
 ---------------

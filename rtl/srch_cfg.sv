@@ -37,7 +37,7 @@ module srch_cfg
   input  logic [23:0] smp_count,
   input  logic [23:0] pass_cycles,
   input  logic [15:0] preempt_cycles,
-  input  logic [8:0]  q_free,
+  input  logic [8:0]  q_words,
   input  logic        q_reports,
 
   output logic        acc_req,
@@ -80,7 +80,6 @@ module srch_cfg
   logic        irq_core;
   logic        accept;
   logic [31:0] register_value;
-  logic [8:0]  queue_words;
 
   // see the core reset from the configuration side
   srch_sync u_core_reset_sync (
@@ -238,14 +237,12 @@ module srch_cfg
   end
 
   // read the registers
-  assign queue_words = 9'(QUEUE_WORDS) - q_free;
-
   always_comb begin
     case (acc_addr[2:0])
       3'd0: register_value = ID_VALUE;
       3'd1: register_value = {16'b0, 4'(GAP_DEPTH), 4'(NORMAL_DEPTH), 8'(LANES)};
       3'd2: register_value = {31'b0, irq_enable};
-      3'd3: register_value = {7'b0, queue_words, 6'b0, status_saved, status_running, 2'b0,
+      3'd3: register_value = {7'b0, q_words, 6'b0, status_saved, status_running, 2'b0,
                               status_gap_free, 1'b0, status_normal_free};
       3'd4: register_value = {16'b0, dropped_count};
       3'd5: register_value = {8'b0, smp_count};

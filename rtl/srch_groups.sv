@@ -13,7 +13,6 @@ module srch_groups
   input  logic [3:0]  upd_slot,
   input  logic        upd_first,
   input  logic        upd_pause,
-  output logic        upd_busy,
   output logic        upd_done,
   output logic        upd_paused,
   output logic        tbl_req,
@@ -126,7 +125,6 @@ module srch_groups
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      upd_busy <= 1'b0;
       upd_done <= 1'b0;
       upd_paused <= 1'b0;
       tbl_req <= 1'b0;
@@ -145,7 +143,6 @@ module srch_groups
         IDLE: begin
           if (upd_start) begin
             state <= SETUP;
-            upd_busy <= 1'b1;
             slot <= upd_slot;
             first <= upd_first;
             group <= '0;
@@ -198,7 +195,6 @@ module srch_groups
           if (!stage_a && !stage_b) begin
             if (group == 6'(GROUPS - 1)) begin
               state <= IDLE;
-              upd_busy <= 1'b0;
               upd_done <= 1'b1;
             end else begin
               state <= SETUP;

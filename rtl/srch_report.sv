@@ -12,7 +12,7 @@ module srch_report
   input  logic [23:0] pk_value,
   input  logic [12:0] pk_index,
   output logic        rq_done,
-  output logic [8:0]  q_free,
+  output logic [8:0]  q_words,
   output logic        q_reports,
   output logic        rpt_valid,
   input  logic        rpt_ready,
@@ -31,6 +31,7 @@ module srch_report
   logic [7:0]          write_pointer;
   logic [7:0]          read_pointer;
   logic [2:0]          pending;
+  logic [8:0]          q_free;
   logic [8:0]          reports;
   logic [8:0]          reports_next;
 
@@ -119,6 +120,17 @@ module srch_report
       end else if (send && !read_now) begin
         pending <= pending - 3'd1;
       end
+    end
+  end
+
+  // count words not yet sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_words <= '0;
+    end else if (write_now && !send) begin
+      q_words <= q_words + 9'd1;
+    end else if (send && !write_now) begin
+      q_words <= q_words - 9'd1;
     end
   end
 
