@@ -61,7 +61,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=searches",
+      "+test=tdscdma",
+      "+test=gap",
+      "+test=errors",
+      "+test=wrap",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -131,7 +131,7 @@ Each reset is synchronized to its own clock in both directions: assertion and re
 
 A reset of one domain alone leaves the other running:
 
-* During a core reset the configuration side learns of it through a synchronizer. Every register or code-table access that is accepted while that copy shows the core in reset completes with SLVERR (read data 0) and has no effect. An access accepted in the four clk_cfg cycles after rst_core_n rises may still see the core in reset and complete with SLVERR. An access that was in progress when the core reset started completes with SLVERR, or with OKAY if the core had already performed it.
+* During a core reset the configuration side learns of it through a synchronizer. Every register or code-table access that is accepted while that copy shows the core in reset completes with SLVERR (read data 0) and has no effect. An access accepted in the four clk_cfg cycles after rst_core_n rises may still see the core in reset and complete with SLVERR. An access that was in progress when the core reset started completes with SLVERR. A write among them that the core had received in full may have been performed, and a word then holds either its old or its new value, never a mixture.
 * During a configuration reset the core keeps running its jobs. A write that the core received in full before the reset is performed. Its response is lost. No core register and no code-table word changes except by a write that the core received in full.
 
 After a reset ends, the first transfer that a port accepts is handled normally. A job_valid or AXI valid held from the first cycle after the release is accepted once the synchronized reset has ended.
@@ -363,7 +363,7 @@ When a job starts, its region is compared with the region of the saved job, if t
 
 A normal job's anchor A is the latest tick of its kind at its start. A gap job's anchor A is the sample counter latched when tmr_time shows anchor_time while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
 
-Each period runs ceil(positions / (LANES / G)) batches. Batch b evaluates positions b x LANES / G to b x LANES / G + LANES / G - 1, lanes beyond the last position are masked. A batch starts only when every sample that it reads is captured, so no job reads ahead of capture. A batch whose first sample is no longer in the ring when it starts (its number is below the newest captured sample minus 6,080) ends the job with status OVERRUN.
+A period's first batch starts only when every sample that the period reads is captured, that is when the number of captured samples is above B(k) + N x LANES / G + 2 x L + 2, where N is the period's number of batches. The batches of the period then run back to back without waiting for capture, so a step-1 pass over 5,120 positions with 32 lanes takes 160 batches and 40,960 cycles from the start of its first batch to the end of its last. Each period runs ceil(positions / (LANES / G)) batches. Batch b evaluates positions b x LANES / G to b x LANES / G + LANES / G - 1, lanes beyond the last position are masked. A batch starts only when every sample that it reads is captured, so no job reads ahead of capture. A batch whose first sample is no longer in the ring when it starts (its number is below the newest captured sample minus 6,080) ends the job with status OVERRUN.
 
 After the last period (and, for SSC, its group update) the job enters its readout: it streams its energies (SSC: its 960 hypotheses) in ascending address order through the peak sorter, one a cycle, and writes its report.
 
@@ -376,7 +376,7 @@ When a gap window opens while a normal job runs, the scheduler aborts that job's
 * A readout that was aborted restarts from its beginning after the resume.
 * A group update that was in progress stops at the end of a group and continues after the resume.
 
-When the gap job has written its report, the saved job resumes. A job that was in its batches waits for the first tick of its kind after the resume, takes that tick as its new anchor (its base becomes the tick's anchor + offset and its slot number the tick's) and continues with the aborted batch. Its later periods follow every P samples from the new base.
+When the gap job has written its report, the saved job resumes. A job that was in its batches waits for the first tick of its kind after the resume, takes that tick as its new anchor (its base becomes the tick's anchor + offset and its slot number the tick's) and continues with the aborted batch. A job that was in its group update finishes the update, and its next period takes the first tick of its kind after the resume as its anchor in the same way. A job that was in its readout restarts the readout at once. Later periods follow every P samples from the new base.
 
 Reports
 -------
@@ -516,7 +516,7 @@ Code table
    * - 248 to 255
      - free for software
 
-A batch that reads the code table (SYNCDL, MIDAMBLE) takes one cycle more than its length, in which one waiting TABLE access is performed. A TABLE access therefore waits at most one such batch, and a batch sees either the old or the new word for its whole length. When no such batch runs, the access is performed at once, between the group decoder's table reads.
+A batch that reads the code table (SYNCDL, MIDAMBLE) leaves the table free for at least one cycle after its last read, in which one waiting TABLE access is performed, so such a batch takes a few cycles more than its length (69 cycles for 64 chips). A TABLE access therefore waits at most one such batch, and a batch sees either the old or the new word for its whole length. When no such batch runs, the access is performed at once, between the group decoder's table reads.
 
 Where requests meet
 -------------------

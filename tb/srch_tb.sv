@@ -699,8 +699,11 @@ module srch_tb;
         check_response("write", wr_addr, cfg_bresp, wr_arg2, wr_class, wr_fall_seen);
         if (wr_arg2[31:24] != 0 && wr_latency > int'(wr_arg2[31:24]))
           fail($sformatf("write 0x%03h took %0d clk_cfg cycles, limit %0d", wr_addr, wr_latency, wr_arg2[31:24]));
+        // A write in progress when the core reset fell may have been performed.
         if (cfg_bresp == OKAY)
           shadow_write(wr_addr, wr_data, wr_strobe, 1);
+        else if (wr_fall_seen)
+          shadow_write(wr_addr, wr_data, wr_strobe, 0);
         else if (wr_arg2[2])
           $display("[%0d] write 0x%03h completes with SLVERR", cycle, wr_addr);
         wr_busy = 0;
