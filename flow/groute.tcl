@@ -1,0 +1,26 @@
+# Global route
+
+source flow/setup.tcl
+
+# Route on Metal2 to Metal5
+# Metal2 and Metal3 carry the pin access under the cells, so they keep the
+# most room in reserve.
+set_routing_layers -signal [flow_env ROUTE_LAYERS]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/congestion.rpt
+
+# Report
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $report_dir/groute_wns.txt
+report_tns -digits 3 >> $report_dir/groute_wns.txt
+report_worst_paths $report_dir/groute_worst_paths.txt 20
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/groute_paths.txt
+log_step "global route timing: [string map {\n { }} [string trim [read [open $report_dir/groute_wns.txt]]]]"
+
+write_db $out_dir/6_groute.odb
+write_def $out_dir/6_groute.def
+write_guides $out_dir/6_groute.guide
