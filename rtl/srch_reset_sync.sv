@@ -16,6 +16,14 @@ module srch_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n = scan_mode ? rst_async_n : stage2;
+  // select the pin in test mode
+  // A kit mux keeps the pin off the functional reset: a mux built by synthesis
+  // may carry a consensus term that passes the pin while scan_mode is 0.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_async_n),
+    .S(scan_mode),
+    .X(rst_n)
+  );
 
 endmodule

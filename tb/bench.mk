@@ -11,7 +11,7 @@ BENCH_FILES := $(call design_list,d['bench']['files'])
 BENCH_INC := $(call design_list,'-I' + i for i in d['bench']['inc'])
 SRAM_FILES := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(call design_list,d['macros']),$(SRAM_VERILOG)/$(macro).v)
-CELL_FILES := tb/cells/sg13g2_slgcp_1.v
+CELL_FILES := $(wildcard tb/cells/*.v)
 
 BENCH_BIN := $(BENCH_DIR)/Vsrch_tb
 
