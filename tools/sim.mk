@@ -13,13 +13,13 @@ POPPY_OPTIONS := --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache
 # Write the design's sources, the kit's SRAM models and the clock-gate model into one list.
 $(POPPY_FILES): design.json
 	mkdir -p $(POPPY_DIR)
-	python3 -c "import json, os; d = json.load(open('design.json')); \
+	python3 -c "import glob, json, os; d = json.load(open('design.json')); \
 		sram = os.path.expandvars('$(SRAM_VERILOG)'); \
 		print('+define+FUNCTIONAL'); \
 		print('\n'.join('-I' + i for i in d['bench']['inc'])); \
 		print(sram + '/RM_IHPSG13_1P_core_behavioral_bm_bist.v'); \
 		print('\n'.join(sram + '/' + m + '.v' for m in d['macros'])); \
-		print('tb/cells/sg13g2_slgcp_1.v'); \
+		print('\n'.join(sorted(glob.glob('tb/cells/*.v')))); \
 		print('\n'.join(d['files']))" > $@
 
 # Check that no control output is unknown once both resets have acted.
