@@ -374,6 +374,49 @@ srch_sched owns the job port, the descriptor checks, both queues, the save slot,
 
 srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR.
 
+Sizes and rates
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - sample ring
+     - a slot of 5,120 half-chip samples, the 512-sample tail of a 256-chip correlation, and 512 samples of margin
+     - 6,144 samples, 1,536 words of 64 bits in three 512x64 SRAMs
+   * - ring read rate
+     - two samples a cycle into the window, four samples a word
+     - one read every other cycle, plus about ten words of prefill per batch
+   * - capture write rate
+     - one sample per 15 cycles (WCDMA), four samples a word
+     - one write per 60 cycles
+   * - step-1 pass
+     - ceil(5,120 / 32) = 160 batches of 256 cycles, back to back
+     - 40,960 of a slot's 76,800 cycles
+   * - lane accumulator
+     - 256 chips x (128 + 128) for a full-scale sample and cr = ci
+     - 65,536, so 18 bits signed for I and for Q
+   * - energy
+     - two components of 8 bits after the shift, 2 x 128 x 128
+     - 32,768, 16 bits, saturating when accumulated
+   * - energy memory
+     - one energy for every sample of the ring
+     - 6,144 energies of 16 bits, four a word, in three 512x64 SRAMs
+   * - hypotheses
+     - 64 groups x 15 slot shifts, 24 bits (255 periods x 32,768 stays below 2^24)
+     - 960, two a word, 480 words in two 256x48 SRAMs
+   * - group update
+     - 480 read-modify-writes and 120 table words a slot
+     - about 1,600 cycles of a slot's 76,800
+   * - measurement queue
+     - a report is a header and up to 16 entries
+     - 256 words, 15 full reports
+   * - preemption
+     - abort the batch, let the previous batch's energies drain (about 45 cycles), save, start
+     - at most 300 cycles; the bench measures 6 to 50
+
 Clocking and timing plan
 ------------------------
 
@@ -416,7 +459,7 @@ Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on sca
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros, and fixed at RTL freeze. The ten macros take 1.185 mm2.
+The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros, and fixed at RTL freeze. The ten macros take 1.185 mm2. The flow computes the core from the scan netlist: in run 01 the standard cells took 1,198,179 um2, so the core is (1,198,179 + 1,184,983) / 0.52 = 4,583,004 um2, or 2,625.60 x 1,750.14 um at 1.5:1, and the die 2,645.76 x 1,772.82 um. The RTL is not frozen yet, so these figures follow the netlist.
 
 Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 and the hypothesis memories H0, H1 stand in a column against the west core edge, from the north edge down, 1,212 um tall with their channels. The energy memories E0, E1, E2 and the queue Q0 stand in a column against the east edge, 1,013 um tall. The code table C0 stands at the north edge in the middle, next to the lanes that read it. A channel of 80 um lies below every macro for its pins and interface registers, and no channel drains through a strip narrower than 150 um.
 
