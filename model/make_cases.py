@@ -23,6 +23,7 @@ READ_SAMPLES = 2
 READ_FIGURE_STEP1 = 3
 READ_FIGURE_PREEMPT = 4
 READ_PRINT = 5
+READ_RANGE = 6
 
 WCDMA_INTERVAL = 15
 TDSCDMA_INTERVAL = 45
@@ -450,6 +451,28 @@ def finish(case, drain=4000):
     case.end(drain)
 
 
+def read_pass(case, kind, positions, codes=0):
+    """Check PASS_CYCLES after a period that ran without preemption.
+
+    WCDMA batches run back to back, so the period takes exactly its batches times L. A SYNC-DL or
+    midamble batch leaves the code table a few cycles after its last chip, so only bounds apply."""
+    g, length, _, _, _ = m.SEARCH_TYPES[kind]
+    g = g or codes
+    batches = -(-positions // (m.LANES // g))
+    if kind in (m.SYNCDL, m.MIDAMBLE):
+        case.read(m.REG_PASS_CYCLES, batches * length, mask=batches * (length + 8), mode=READ_RANGE)
+    else:
+        case.read(m.REG_PASS_CYCLES, batches * length, mask=0xFFFFFF)
+
+
+def samples_ready(case, tick, offset, span):
+    """First cycle in which every sample up to offset + span after the tick's anchor is captured."""
+    cycles = case.drive_cycles()
+    anchor = int(np.searchsorted(cycles, tick))
+    need = 4 * ((anchor + offset + span) // 4 + 1)
+    return int(cycles[need - 1]) + 1
+
+
 # runs
 
 def run_workload():
@@ -479,6 +502,7 @@ def run_workload():
     case.note(2)
     case.send(2, m.SSC, positions=1, periods=15, offset=tau, region=5200, shift=6)
     case.wait_report(2)
+    read_pass(case, m.SSC, 1)
 
     # step 3 on three positions around the peak
     step3 = slot_tick_cycle(case, 1_280_000) + 30_000
@@ -490,6 +514,7 @@ def run_workload():
     case.send(3, m.SCR, positions=3, periods=2, offset=tau - 1, region=5300, shift=6, group=37,
               phase=phase)
     case.wait_report(3)
+    read_pass(case, m.SCR, 3)
     finish(case)
     return case
 
@@ -525,6 +550,7 @@ def run_searches():
     case.note(1)
     case.send(1, m.PSC, positions=70, periods=5, offset=90, region=0, shift=9)
     case.wait_report(1)
+    read_pass(case, m.PSC, 70)
     case.at(tick2 + 600)
     case.send(2, m.PSC, positions=70, periods=1, offset=680, region=100, shift=0)
     case.send(3, m.PSC, positions=64, periods=2, offset=90, region=200, shift=15)
@@ -542,22 +568,28 @@ def run_searches():
     case.send(5, m.PSC, positions=100, periods=1, offset=tau - 50, region=400, shift=6)
     case.send(6, m.SSC, positions=1, periods=4, offset=tau, region=520, shift=6)
     case.wait_report(6)
+    read_pass(case, m.SSC, 1)
 
     # the ring holds two slots at this rate, so step 3 takes the next tick, five cell slots on
     chip = ((3 * 5120 * 5 // 3 + tau - frame_offset) % 76_800) // 2
     case.at(tick3 + SLOT_CYCLES + 600)
     case.note(3)
-    case.send(8, m.SCR, positions=2, periods=1, offset=tau, region=570, shift=5, group=40, phase=38_300)
-    case.send(7, m.SCR, positions=3, periods=3, offset=tau - 1, region=540, shift=6, group=12, phase=chip)
+    case.send(7, m.SCR, positions=3, periods=2, offset=tau - 1, region=540, shift=6, group=12, phase=chip)
+    # Job 8's second period wraps its phase past the frame end. Its late offset keeps its samples
+    # in the ring after job 7.
+    case.send(8, m.SCR, positions=2, periods=2, offset=6000, region=570, shift=5, group=40, phase=38_300)
     for job_id in (7, 8):
         case.wait_report(job_id)
+    read_pass(case, m.SCR, 2)
     finish(case)
     return case
 
 
 def run_tdscdma():
     case = Case("tdscdma", seed=37, length=150_000)
-    case.timer(20 * m.SUBFRAME_CHIPS - 300)
+    # Start just before the subframe tick at 729,600, the only one from 720,896 (44 x 16,384) to
+    # 737,279, to check tick detection in that stretch of the timer.
+    case.timer(38 * m.SUBFRAME_CHIPS - 300)
     table = random_table(case.rng)
     td = TdCell(syncdl=21, midamble=9, offset=333, table=table)
     case.samples(11, TDSCDMA_INTERVAL, td, noise=18.0)
@@ -575,6 +607,7 @@ def run_tdscdma():
     case.wait(400)
     case.send(5, m.SYNCDL, positions=8, offset=sync_at - 4, region=1024, shift=5, codes=32, code_first=0)
     case.wait_report(5)
+    read_pass(case, m.SYNCDL, 8, codes=32)
 
     # midambles over all 16 codes, as one set and in sets of four
     case.note(2)
@@ -584,6 +617,7 @@ def run_tdscdma():
         case.send(7 + n, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1536 + 64 * n, shift=6,
                   codes=4, code_first=4 * n)
     case.wait_report(10)
+    read_pass(case, m.MIDAMBLE, 16, codes=4)
 
     # table writes to the midambles while a long SYNC-DL job reads the table
     case.at(tick + 110_000)
@@ -603,6 +637,7 @@ def run_tdscdma():
     case.send(13, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3300, shift=6, codes=16, code_first=0)
     case.wait_report(11)
     case.wait_report(13)
+    read_pass(case, m.MIDAMBLE, 16, codes=16)
     finish(case)
     return case
 
@@ -820,13 +855,18 @@ def run_errors():
 
 
 
-def ssc_peak(expected, job_id):
-    index = peak_index(expected, job_id)
-    return None if index is None else divmod(index, 15)
+def ssc_at_peak(expected, job_id, group, slot):
+    """The hypothesis of the group and frame slot is among the entries of the largest value."""
+    for words, _, _ in expected:
+        if words[0] & 0xFF == job_id and (words[0] >> 12) & 0xF == m.DONE:
+            top = words[1] & 0xFFFFFF
+            return any(w & 0xFFFFFF == top and (w >> 32) & 0x1FFF == 15 * group + slot for w in words[1:])
+    return False
 
 
 def run_wrap():
-    case = Case("wrap", seed=67, length=620_000)
+    case = Case("wrap", seed=67, length=700_000)
+    case.notes_allowed = ("gap window opens during a group update",)
     case.timer(m.TMR_MOD - 2 * m.SLOT_CHIPS - 500)
     table = random_table(case.rng)
     frame_offset = 5120 * 6 + 1500
@@ -870,10 +910,31 @@ def run_wrap():
     case.at(open4 + 2000)
     case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
     case.wait_report(4)
+
+    # a gap window in the second period's group update
+    # The window opens 700 cycles after the period's samples are captured, which falls in the
+    # group update under every latency profile. The gap job runs past the next slot tick, so the
+    # third period anchors one slot later than the saved base would give.
+    tick_u = tick_s + SLOT_CYCLES
+    ssc_span = m.LANES // 16 + 2 * 256 + 2
+    open5 = case_tick(case, samples_ready(case, tick_u, tau, ssc_span) + 700, 1)
+    case.note(3)
+    case.send(5, m.PSC, positions=64, periods=2, offset=0, region=4700, shift=6, **gap_fields(case, open5, 1))
+    case.at(open5 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.read(m.REG_STATUS, 0x300, mask=0x300)
+    case.wait_report(5)
     case.wait_report(3)
+
+    # a second SSC job straight after the first starts from cleared hypotheses
+    case.note(4)
+    case.send(6, m.SSC, positions=1, periods=1, offset=tau, region=4900, shift=6)
+    case.wait_report(6)
+    read_pass(case, m.SSC, 1)
     finish(case)
+    frame_slot = (-(frame_offset // 5120)) % 15
     case.checks.append(lambda expected: peak_index(expected, 1) == 500)
-    case.checks.append(lambda expected: ssc_peak(expected, 3) == (45, (-(frame_offset // 5120)) % 15))
+    case.checks.append(lambda expected: ssc_at_peak(expected, 3, 45, frame_slot))
     return case
 
 
@@ -957,7 +1018,7 @@ def run_axi():
     case.wait(200)
     case.write(m.REG_CTRL, 1)
     case.wait(200)
-    case.read(m.REG_PASS_CYCLES, mode=READ_PRINT)
+    read_pass(case, m.PSC, 1024)
     case.sync()
     case.rpt_ready(78_500, 1)
     case.wait_report(1)
@@ -993,6 +1054,7 @@ def run_reset(kind):
     name = "reset_" + kind
     case = Case(name, seed={"core": 81, "cfg": 83, "both": 89}[kind], length=190_000)
     case.allow_optional = True
+    case.notes_allowed = ("report (4, 4) on the port",)
     case.timer(40 * m.SLOT_CHIPS - 200)
     table = random_table(case.rng)
     tick = slot_tick_cycle(case, 1)
@@ -1009,6 +1071,12 @@ def run_reset(kind):
     case.note(1)
     case.send(1, m.PSC, positions=5120, periods=1, offset=0, region=0, shift=6)
     case.rpt_ready(tick, 2, prob=160)
+
+    # rejections held in the report port's prefetch until after the reset
+    case.rpt_ready(reset_at - 3000, 0)
+    case.at(reset_at - 2800)
+    for job_id in (4, 5, 6):
+        case.job(m.descriptor_beats(job_id, 7))
     case.at(reset_at - 2000)
     for n in range(60):
         word = 248 + n % 8
@@ -1024,6 +1092,7 @@ def run_reset(kind):
     if kind in ("cfg", "both"):
         case.reset_cfg(reset_at, 16)
     case.mark(reset_at, 1)
+    case.rpt_ready(release + 40, 2, prob=160)
     case.at(release)
     case.note(2)
     if kind != "cfg":

@@ -25,6 +25,7 @@ module srch_tb;
   localparam int READ_FIGURE_STEP1 = 3;
   localparam int READ_FIGURE_PREEMPT = 4;
   localparam int READ_PRINT = 5;
+  localparam int READ_RANGE = 6;
 
   localparam int TIME_MAX = 4096;
   localparam int CTRL_MAX = 32768;
@@ -34,6 +35,7 @@ module srch_tb;
   localparam int AXI_QUEUE = 1024;
   localparam int TMR_MOD = 1036800;
   localparam int PREEMPT_LIMIT = 300;
+  localparam int STEP1_CYCLES = 40960;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -608,8 +610,13 @@ module srch_tb;
       end
       READ_FIGURE_STEP1: begin
         $display("FIGURE step1_cycles %0d", data[23:0]);
-        if (data[23:0] > 40960)
-          $display("[%0d] note: step-1 pass above its goal of 40,960 cycles", cycle);
+        if (data[23:0] != STEP1_CYCLES)
+          fail($sformatf("PASS_CYCLES %0d after the step-1 pass, expected %0d", data[23:0], STEP1_CYCLES));
+      end
+      READ_RANGE: begin
+        $display("[%0d] read 0x%03h = %0d", cycle, rd_addr, data);
+        if (data < rd_arg[31:0] || data > rd_arg[63:32])
+          fail($sformatf("read 0x%03h: %0d, expected %0d to %0d", rd_addr, data, rd_arg[31:0], rd_arg[63:32]));
       end
       READ_FIGURE_PREEMPT: begin
         $display("[%0d] preempt_cycles read %0d", cycle, data[15:0]);
