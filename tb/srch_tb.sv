@@ -409,8 +409,15 @@ module srch_tb;
     end
   endtask
 
+  // Outputs are judged only once the first core reset has taken effect,
+  // because the flops start in any state and the reset acts after its
+  // synchronizer.
+  bit core_reset_acted = 0;
+
   task automatic watch_report_port();
-    if (rpt_valid === 1'b1 && rpt_ready) begin
+    if (core_low_cycles >= 4)
+      core_reset_acted = 1;
+    if (core_reset_acted && rpt_valid === 1'b1 && rpt_ready) begin
       if (rx_length >= 17) begin
         fail("report longer than 17 beats");
         rx_length = 0;
