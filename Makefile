@@ -63,7 +63,10 @@ PDN_SRAM_M5_PITCH := 20.0
 PDN_SRAM_M5_OFFSET := 5.0
 
 # Placement
-PLACE_DENSITY := 0.60
+# At 0.60 the cells crowded the mouths of the east macro channels, and
+# global routing overflowed by about 4,600 tracks; 0.50 left about 270, all
+# in the die margin beside the macro columns.
+PLACE_DENSITY := 0.50
 SCAN_CHAINS_CORE := 3
 
 FLOW_SETTINGS = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD_DIR) \
@@ -79,10 +82,12 @@ FLOW_SETTINGS = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 FLOW_COMMON = flow/setup.tcl $(SDC_FUNC) $(EOL_FILES) $(KIT_FILES)
 
-.PHONY: all synth floorplan scan place groute ci-flow early eol check-floorplan test-eol \
+all: groute
+
+.PHONY: all synth floorplan scan place groute cts route eco final signoff ci-flow early eol check-floorplan test-eol test-layout-checks check-clock-routing check-clocks \
+	check-current-density power-sources \
 	test-floorplan-check versions clean FORCE
 
-all: groute
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -90,6 +95,10 @@ scan: $(BUILD_DIR)/3_scan.odb
 place: $(BUILD_DIR)/5_stitch.odb
 groute: $(BUILD_DIR)/6_groute.odb
 eol: $(EOL_DIR)/eol.json
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
+final: $(BUILD_DIR)/final/srch.gds
 
 $(BUILD_DIR) $(LOG_DIR):
 	mkdir -p $@
@@ -154,11 +163,72 @@ $(BUILD_DIR)/5_stitch.odb: $(BUILD_DIR)/stitch.key | $(LOG_DIR)
 	@$(FLOW_SETTINGS) FLOW_DB=$(BUILD_DIR)/4_place.odb $(call pnr_run,flow/scan_stitch.tcl,$(LOG_DIR)/5_stitch.log)
 
 $(BUILD_DIR)/groute.key: $(BUILD_DIR)/5_stitch.odb FORCE
-	@$(STAMP) $@ --files flow/groute.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_stitch.odb --values "$(FLOW_SETTINGS)"
+	@$(STAMP) $@ --files flow/groute.tcl flow/route_layers.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_stitch.odb --values "$(FLOW_SETTINGS)"
 
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/groute.key | $(LOG_DIR)
 	@echo "flow: groute (log $(LOG_DIR)/6_groute.log)"
 	@$(FLOW_SETTINGS) FLOW_DB=$(BUILD_DIR)/5_stitch.odb $(call pnr_run,flow/groute.tcl,$(LOG_DIR)/6_groute.log)
+
+# Clock tree, routing and the final layout
+MACRO_LIBS_FAST = $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_fast_1p32V_m55C.lib))
+LAYOUT_SETTINGS = $(FLOW_SETTINGS) CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" EOL_DIR=$(EOL_DIR)
+LAYOUT_COMMON = $(FLOW_COMMON) flow/scenes.tcl $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/6_groute.odb FORCE
+	@$(STAMP) $@ --files flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/post_cts.tcl flow/route_layers.tcl $(LAYOUT_COMMON) \
+		$(BUILD_DIR)/6_groute.odb --values "$(LAYOUT_SETTINGS)"
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key | $(LOG_DIR)
+	@echo "flow: cts (log $(LOG_DIR)/4_cts.log)"
+	@$(LAYOUT_SETTINGS) FLOW_DB=$(BUILD_DIR)/6_groute.odb $(call pnr_run,flow/cts.tcl,$(LOG_DIR)/4_cts.log)
+
+ROUTE_TIME_LIMIT := 3000
+
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --files flow/route.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
+		$(LAYOUT_COMMON) $(BUILD_DIR)/4_cts.odb --values "$(LAYOUT_SETTINGS)" $(ROUTE_TIME_LIMIT)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
+	@echo "flow: route (log $(LOG_DIR)/5_route.log)"
+	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) FLOW_DB=$(BUILD_DIR)/4_cts.odb \
+		$(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log)
+
+# Sign-off's parasitics serve the ECO only when they were extracted from the
+# layout that the ECO starts from.
+SIGNOFF_SPEF_DIR := build/signoff/srch/parasitics
+ECO_SPEF_MATCH = $(shell cmp -s $(BUILD_DIR)/final/srch.def $(BUILD_DIR)/5_route.def 2>/dev/null && \
+	ls $(SIGNOFF_SPEF_DIR)/*.spef > /dev/null 2>&1 && echo 1 || echo 0)
+ECO_SPEF_FILES = $(if $(filter 1,$(ECO_SPEF_MATCH)),$(wildcard $(SIGNOFF_SPEF_DIR)/*.spef))
+
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ --files flow/eco.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
+		$(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb $(ECO_SPEF_FILES) --values "$(LAYOUT_SETTINGS)" $(ECO_SPEF_MATCH)
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.key | $(LOG_DIR)
+	@echo "flow: eco (log $(LOG_DIR)/5_eco.log)"
+	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) ECO_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
+		ECO_SPEF_MATCH=$(ECO_SPEF_MATCH) FLOW_DB=$(BUILD_DIR)/5_route.odb \
+		$(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_eco.log)
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/5_eco.odb FORCE
+	@$(STAMP) $@ --files flow/final.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_eco.odb --values "$(FLOW_SETTINGS)"
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.key | $(LOG_DIR)
+	@echo "flow: final (log $(LOG_DIR)/6_final.log)"
+	@$(FLOW_SETTINGS) FLOW_DB=$(BUILD_DIR)/5_eco.odb $(call pnr_run,flow/final.tcl,$(LOG_DIR)/6_final.log)
+
+# GDS
+# The DEF is streamed with its LEF paths given whole, and the cells and
+# SRAMs take their own layouts from the platform and the kit.
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_SRAM)/gds/$(macro).gds)
+$(BUILD_DIR)/final/srch.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	mkdir -p $(BUILD_DIR)/final
+	cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/final/$(DESIGN_TOP).def
+	cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/final/$(DESIGN_TOP).v
+	$(PYTHON) flow/gds.py --def $(BUILD_DIR)/final/$(DESIGN_TOP).def --top $(DESIGN_TOP) \
+		$(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(MACRO_GDS) $(CELL_GDS)) \
+		--map $(PLATFORM_DIR)/sg13g2.map --out $@
 
 # Equivalence of the placed netlist
 $(BUILD_DIR)/equiv.key: $(BUILD_DIR)/5_stitch.odb FORCE
@@ -184,6 +254,37 @@ SIGNOFF_CONFIG ?= signoff/srch.toml
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/srch_placed.def
 
+# Checks of the final layout
+FINAL_DEF = $(BUILD_DIR)/final/$(DESIGN_TOP).def
+check-clock-routing: $(BUILD_DIR)/final/srch.gds
+	$(PYTHON) flow/check_clock_routing.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --cell-lef $(SC_LEF) \
+		--report $(BUILD_DIR)/reports/clock_routing.txt
+
+check-clocks: $(BUILD_DIR)/final/srch.gds
+	$(PYTHON) flow/check_clocks.py --def $(FINAL_DEF) $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) \
+		--insertion $(BUILD_DIR)/reports/final_insertion.txt --skew-groups $(BUILD_DIR)/reports/final_skew_groups.txt \
+		--group-limit 0.2 --difference-limit 0.1 --report $(BUILD_DIR)/reports/clocks.txt
+
+# Current density reads the grid currents of the last sign-off run.
+check-current-density:
+	$(PYTHON) flow/check_current_density.py --tech-lef $(TECH_LEF) --def $(FINAL_DEF) --ir-dir build/signoff/srch/ir \
+		--report $(BUILD_DIR)/reports/current_density.txt
+
+power-sources: $(BUILD_DIR)/final/srch.gds
+	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 151.2 --offset VDD=86.94 --offset VSS=162.54 \
+		--out signoff/srch.power.toml
+
+# Sign-off of the final layout
+# Every stage from synthesis to GDS, the whole sign-off run, then the
+# project's own checks of the layout. The checks run even when sign-off
+# fails, and the target fails if either does.
+SIGNOFF_JOBS := 8
+signoff: $(BUILD_DIR)/final/srch.gds power-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) check-clock-routing check-clocks check-current-density || status=1; \
+	exit $$status
+
 # Checks seen failing on bad inputs
 test-eol:
 	@echo "test-eol: a technology LEF without a Metal5 width must stop the set-up"
@@ -200,6 +301,23 @@ test-floorplan-check:
 		then echo "test-floorplan-check: FAIL, the bad floorplan passed"; exit 1; \
 		else echo "test-floorplan-check: PASS, refused"; fi
 
+test-layout-checks:
+	@echo "test-layout-checks: a clock net off the rule, a skewed macro group and an overloaded rail must fail"
+	@if $(PYTHON) flow/check_clock_routing.py --def tests/cases/layout_checks/clock_bad.def --tech-lef $(TECH_LEF) \
+		--cell-lef $(SC_LEF) --clocks clk_core --report $(BUILD_DIR)/test_clock_routing.txt; \
+		then echo "test-layout-checks: FAIL, the bad clock routing passed"; exit 1; fi
+	@if $(PYTHON) flow/check_clocks.py --def tests/cases/layout_checks/clock_bad.def --lef $(SC_LEF) \
+		--insertion tests/cases/layout_checks/insertion_bad.txt --skew-groups tests/cases/layout_checks/skew_groups_bad.txt \
+		--group-limit 0.2 --difference-limit 0.1 --report $(BUILD_DIR)/test_clocks.txt; \
+		then echo "test-layout-checks: FAIL, the bad clock figures passed"; exit 1; fi
+	@if $(PYTHON) flow/check_current_density.py --tech-lef $(TECH_LEF) --def tests/cases/layout_checks/grid_bad.def \
+		--ir-dir tests/cases/layout_checks/ir --nets VDD --report $(BUILD_DIR)/test_current_density.txt; \
+		then echo "test-layout-checks: FAIL, the overloaded rail passed"; exit 1; fi
+	@if $(PYTHON) flow/check_current_density.py --tech-lef $(TECH_LEF) --def tests/cases/layout_checks/grid_bad.def \
+		--ir-dir tests/cases/layout_checks/missing --nets VDD --report $(BUILD_DIR)/test_current_density.txt; \
+		then echo "test-layout-checks: FAIL, a missing current file passed"; exit 1; fi
+	@echo "test-layout-checks: PASS, all refused"
+
 versions:
 	@$(tool_versions)
 
@@ -209,3 +327,31 @@ clean:
 		$(BUILD_DIR)/synchronizers.txt $(BUILD_DIR)/srch_placed.def $(BUILD_DIR)/test_eol $(EOL_DIR)
 
 FORCE:
+
+# Benches
+include tb/bench.mk
+include tools/sim.mk
+
+# Pictures
+PICTURE_LEFS = $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))
+
+picture-place: $(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/6_groute.odb
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) flow/picture.py --def $(BUILD_DIR)/5_stitch.def $(PICTURE_LEFS) \
+		--congestion $(BUILD_DIR)/reports/congestion.rpt --out $(BUILD_DIR)/reports/placement.png
+
+# Continuous integration
+# The bench, its mutants and coverage, the flow through global placement
+# with its equivalence proof and floorplan check, the early sign-off on the
+# placed design, the scan-shift and unknown-output simulations, and the
+# checks seen failing on bad inputs.
+CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+	$(MAKE) ci-flow
+	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
+	$(MAKE) sim-scan sim-xcheck
+	$(MAKE) test-eol test-floorplan-check test-sim-scan
+
+.PHONY: picture-place ci

@@ -3,13 +3,7 @@
 source flow/setup.tcl
 
 # Route on Metal2 to Metal5
-# Metal2 and Metal3 carry the pin access under the cells, so they keep the
-# most room in reserve.
-set_routing_layers -signal [flow_env ROUTE_LAYERS]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/route_layers.tcl
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 

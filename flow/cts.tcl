@@ -1,0 +1,89 @@
+# Clock tree
+
+source flow/setup.tcl
+source flow/scenes.tcl
+source flow/clock_nets.tcl
+source flow/clock_report.tcl
+source flow/route_layers.tcl
+
+# Build both trees
+# Leaves are built to 0.2 ns at the slow corner, under the 0.3 ns of the
+# constraints, so that clock pins stay within 150 ps at the typical corner.
+# Clusters of eight keep to the kit's fanout limit, and the skew bound stops
+# the builder from spending skew on timing. Clusters are asked to span
+# 100 um at most, less than the 272 um between two macro channels of a
+# column, because leaves that joined registers of two channels ran round the
+# macro between them with a slew of 2 ns. The builder still joins such
+# registers where the placer put a macro's read registers in the channel of
+# another.
+set leaf_slew 0.2
+set skew_limit 0.15
+set cluster_span 100
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_span -max_slew $leaf_slew \
+  -max_skew $skew_limit -apply_ndr none
+log_step "clock tree built"
+
+# Delay the clk_cfg tree to meet clk_core's
+# The small clk_cfg tree ends about 1 ns before the clk_core tree, and the
+# crossing paths take that as skew: setup from core to cfg loses it and
+# hold from cfg to core needs it padded. Buffers at the clk_cfg root take the
+# difference down to the tolerance.
+set balance_tolerance 0.08
+set balance_cell sg13g2_buf_2
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set cfg_root [[$block findBTerm clk_cfg] getNet]
+for {set count 0} {$count < 40} {incr count} {
+  set difference [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+  if {$difference < $balance_tolerance} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $balance_cell -net [$cfg_root getName] \
+    -buffer_name clk_cfg_delay -net_name clk_cfg_delay]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+}
+log_step [format "clk_cfg root delayed by %d buffers, mean insertion difference %.3f ns" $count $difference]
+detailed_placement
+
+# Give the upper clock nets the end-of-life rule
+source [flow_env EOL_DIR]/clock_ndr.tcl
+set upper [upper_clock_nets {clk_core clk_cfg}]
+foreach net $upper {
+  assign_ndr -ndr clock_eol -net [$net getName]
+}
+set rule_file [open $report_dir/cts_upper_nets.txt w]
+foreach net $upper {
+  puts $rule_file [$net getName]
+}
+close $rule_file
+log_step "[llength $upper] clock nets above the leaves carry clock_eol on Metal4 and Metal5"
+
+source flow/post_cts.tcl
+
+# Repair behind the tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# Report the trees
+estimate_parasitics -placement
+report_cts -out_file $report_dir/cts.txt
+report_insertion $report_dir/cts_insertion.txt
+report_clock_skew -digits 3 > $report_dir/cts_skew.txt
+set group_spread [report_skew_groups $report_dir/cts_skew_groups.txt 0.2]
+report_slacks $report_dir/cts_wns.txt
+report_worst_paths $report_dir/cts_worst_paths.txt 20
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_limits.txt
+log_step "clock insertion: [string map {\n {; }} [string trim [read [open $report_dir/cts_insertion.txt]]]]"
+log_step [format "worst macro skew group spread %.3f ns" $group_spread]
+log_step "timing: [string map {\n {; }} [string trim [read [open $report_dir/cts_wns.txt]]]]"
+
+write_db $out_dir/4_cts.odb
+write_def $out_dir/4_cts.def
