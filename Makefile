@@ -283,6 +283,7 @@ signoff: $(BUILD_DIR)/final/srch.gds power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-clock-routing check-clocks check-current-density || status=1; \
+	$(MAKE) sim-scan sim-xcheck || status=1; \
 	exit $$status
 
 # Checks seen failing on bad inputs
@@ -352,6 +353,6 @@ ci:
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
 	$(MAKE) sim-scan sim-xcheck
-	$(MAKE) test-eol test-floorplan-check test-sim-scan
+	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks
 
 .PHONY: picture-place ci

@@ -69,7 +69,7 @@ Plan review
      - medium
      - The tree is built to 0.2 ns at the slow corner, and the SDC keeps 0.3 ns.
      - clock tree stage and sign-off's clocks check
-     - not run yet
+     - see Status
    * - R10
      - TABLE writes had no cycle while a SYNC-DL job read the code table every cycle.
      - low
@@ -87,7 +87,7 @@ Plan review
      - low
      - One skew group per macro with its read registers, within 0.2 ns; the margin is about 0.7 ns.
      - routed timing of the 512-word read paths at the slow corner with aging
-     - not run yet
+     - see Status
    * - R13
      - A step-1 bound of 40,960 cycles fails at 24 lanes and counts fill cycles.
      - low
@@ -148,4 +148,10 @@ Second reading
 Status
 ------
 
-No bench or flow run has been recorded against this table yet.
+Every bench run named above passes under the sign-off command's bench check, with step1_cycles 40,960 and preempt_cycles at most 25, and the mutant check catches 30 of 30 drawn mutants and 17 of 20 in control logic. The scenarios behind R1 to R7, R10, R11 and S1 to S6 are in the generated cases of those runs (tests/cases/README.rst).
+
+R8: at placement density 0.50 with a Metal2 reserve in the die margins, global route leaves 10 tracks of overflow at two inner corners of the macro columns, and detailed routing closes with no violation (runs/groute_margin.rst). The congestion is marked in the README's picture. Zero overflow is not yet reached.
+
+R9: not met. Sign-off of routed run 2 finds 81 of 11,826 clock pins over 150 ps at the typical corner, because some clock leaves join read registers in several macro channels (runs/cts_cluster_span.rst).
+
+R12: not met. The 512-word read paths themselves meet timing, but five macro skew groups spread more than 0.2 ns (S1 0.879 ns) in routed run 2, for the same placement cause.
