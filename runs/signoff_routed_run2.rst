@@ -38,3 +38,10 @@ Failures
      - the bench sees a report with a header of all ones before reset has taken effect; not a layout fault
 
 The project's own checks on the same layout: the clock-routing report found 9 pieces of wire on Metal2 and Metal3, 1.4 to 6.2 um long, in the middle of two clock nets above the leaves (clknet_5_8_0_clk_core and clknet_7_44__f_clk_core), and the clock check found five macro skew groups over 0.2 ns (worst S1, 0.879 ns) and a mean insertion difference of -0.129 ns against its 0.1 ns bound. The current-density check passed, with the worst piece at 0.387 of its limit (VSS Metal1 at (437.1, 1281.4) um, taken at the minimum width).
+
+Netlist simulations after the bench fix
+---------------------------------------
+
+The bench of commit 372866b judges the report port only after the first core reset has taken effect. With it, ``signoff run signoff/srch.toml --only gatesim`` on the same two netlists gave::
+
+    PASS  gatesim      20 of 20 items passed, 559 s
