@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 # Synthesis
 # The constraints source files from the end-of-life folder and from the
-# sign-off helper, and the synthesis Tcl reads only in folders it is given.
+# sign-off command's SDC procedures, and the synthesis Tcl reads only in folders it is given.
 synth_run = env SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(DESIGN_TOP) \
 	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(SC_LEF) SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
