@@ -52,13 +52,12 @@ module srch_accum (
   logic [3:0]  merge_mask;
   logic        merge_add;
   logic        merge_last;
-  logic [63:0] merge_old;
-  logic [63:0] merge_new;
+  logic [63:0] merge_new [3];
 
   logic        write_valid;
   logic [2:0]  write_bank;
   logic [8:0]  write_addr;
-  logic [63:0] write_data;
+  logic [63:0] write_data [3];
   logic        write_last;
 
   logic        stream_active;
@@ -177,28 +176,32 @@ module srch_accum (
     merge_last <= pend_last;
   end
 
-  always_comb begin
-    merge_old = bank_data[0];
-    if (merge_bank[1]) begin
-      merge_old = bank_data[1];
-    end
-    if (merge_bank[2]) begin
-      merge_old = bank_data[2];
-    end
-  end
-
-  always_comb begin
+  // Each bank has its own merge and write-data register, so that the read-modify-write stays at the bank's pins.
+  function automatic logic [63:0] merge_word(input logic [63:0] old, input logic [63:0] data, input logic [3:0] mask,
+                                              input logic add);
+    logic [63:0] result;
+    logic [16:0] total;
     for (int slot = 0; slot < 4; slot++) begin
-      logic [16:0] total;
-      total = {1'b0, merge_old[16*slot +: 16]} + {1'b0, merge_data[16*slot +: 16]};
-      if (!merge_mask[slot]) begin
-        merge_new[16*slot +: 16] = merge_old[16*slot +: 16];
-      end else if (!merge_add) begin
-        merge_new[16*slot +: 16] = merge_data[16*slot +: 16];
+      total = {1'b0, old[16*slot +: 16]} + {1'b0, data[16*slot +: 16]};
+      if (!mask[slot]) begin
+        result[16*slot +: 16] = old[16*slot +: 16];
+      end else if (!add) begin
+        result[16*slot +: 16] = data[16*slot +: 16];
       end else if (total[16]) begin
-        merge_new[16*slot +: 16] = 16'hFFFF;
+        result[16*slot +: 16] = 16'hFFFF;
       end else begin
-        merge_new[16*slot +: 16] = total[15:0];
+        result[16*slot +: 16] = total[15:0];
+      end
+    end
+    return result;
+  endfunction
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_merge
+    assign merge_new[bank] = merge_word(bank_data[bank], merge_data, merge_mask, merge_add);
+
+    always_ff @(posedge gclk) begin
+      if (merge_valid && merge_bank[bank]) begin
+        write_data[bank] <= merge_new[bank];
       end
     end
   end
@@ -217,7 +220,6 @@ module srch_accum (
   always_ff @(posedge gclk) begin
     write_bank <= merge_bank;
     write_addr <= merge_addr;
-    write_data <= merge_new;
     write_last <= merge_last;
   end
 
@@ -301,7 +303,7 @@ module srch_accum (
     .wen(bank_wen[0]),
     .ren(bank_ren[0]),
     .addr(bank_addr),
-    .din(write_data),
+    .din(write_data[0]),
     .dout(bank_dout[0])
   );
 
@@ -311,7 +313,7 @@ module srch_accum (
     .wen(bank_wen[1]),
     .ren(bank_ren[1]),
     .addr(bank_addr),
-    .din(write_data),
+    .din(write_data[1]),
     .dout(bank_dout[1])
   );
 
@@ -321,7 +323,7 @@ module srch_accum (
     .wen(bank_wen[2]),
     .ren(bank_ren[2]),
     .addr(bank_addr),
-    .din(write_data),
+    .din(write_data[2]),
     .dout(bank_dout[2])
   );
 

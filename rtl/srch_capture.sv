@@ -54,7 +54,7 @@ module srch_capture
   logic        write_valid;
   logic [2:0]  write_bank;
   logic [8:0]  write_addr;
-  logic [63:0] write_data;
+  logic [63:0] write_data [3];
   logic [21:0] captured_words;
 
   logic [2:0]  read_bank;
@@ -183,9 +183,17 @@ module srch_capture
 
   always_ff @(posedge clk) begin
     if (late_valid && smp_count[1:0] == 2'd3) begin
-      write_data <= {late_sample, pack};
       write_bank <= 3'b001 << word_bank;
       write_addr <= word_addr;
+    end
+  end
+
+  // Each SRAM has its own write-data register, placed at its pins, and only the target bank's register loads.
+  for (genvar bank = 0; bank < 3; bank++) begin : g_write
+    always_ff @(posedge clk) begin
+      if (late_valid && smp_count[1:0] == 2'd3 && word_bank == 2'(bank)) begin
+        write_data[bank] <= {late_sample, pack};
+      end
     end
   end
 
@@ -237,7 +245,7 @@ module srch_capture
     .wen(write_go[0]),
     .ren(read_bank[0]),
     .addr(bank_addr[0]),
-    .din(write_data),
+    .din(write_data[0]),
     .dout(bank_dout[0])
   );
 
@@ -247,7 +255,7 @@ module srch_capture
     .wen(write_go[1]),
     .ren(read_bank[1]),
     .addr(bank_addr[1]),
-    .din(write_data),
+    .din(write_data[1]),
     .dout(bank_dout[1])
   );
 
@@ -257,7 +265,7 @@ module srch_capture
     .wen(write_go[2]),
     .ren(read_bank[2]),
     .addr(bank_addr[2]),
-    .din(write_data),
+    .din(write_data[2]),
     .dout(bank_dout[2])
   );
 
