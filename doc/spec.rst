@@ -121,7 +121,7 @@ Capture
      - 64
      - read data, valid exactly three cycles after ring_rd_en
 
-Capture gives reads priority and writes a buffered word in a cycle without a read of the same SRAM. smp_count, tmr_now and the ticks are aligned: a sample and a timer value that arrive at the ports in one cycle appear together. A gap job's anchor is the value of smp_count in the cycle in which tmr_new is high and tmr_now equals anchor_time.
+Capture gives reads priority and writes a buffered word in a cycle without a read of the same SRAM. Each ring SRAM has its own write-data register at its pins, loaded through its own clock gate only when a word is bound for that SRAM. smp_count, tmr_now and the ticks are aligned: a sample and a timer value that arrive at the ports in one cycle appear together. A gap job's anchor is the value of smp_count in the cycle in which tmr_new is high and tmr_now equals anchor_time.
 
 Code unit
 ~~~~~~~~~
@@ -237,7 +237,7 @@ The scheduler hands the array one batch at a time. The array takes the next comm
 
 Batches end in the order in which they were accepted. After abort the scheduler waits for idle. A batch is dropped by abort, or ends with bat_done or bat_overrun, never two of these. The array checks the samples itself against captured: a batch starts when captured is above bat_first + LANES / G + 2 x L + 2, modulo SMP_MOD (so even masked lanes read captured samples), and overruns when bat_first is below captured - 6,080.
 
-srch_energy and srch_accum sit between the lanes and the energy memories and are internal to the datapath. srch_accum also streams a region of energies for the scheduler:
+srch_energy and srch_accum sit between the lanes and the energy memories and are internal to the datapath. Each energy memory has its own merge (the saturating add of the read word and the new energies) and its own gated write-data register, so that the read-modify-write of a bank stays in the strip below its pins. srch_accum also streams a region of energies for the scheduler:
 
 .. list-table:: srch_accum (readout)
    :header-rows: 1
@@ -454,7 +454,7 @@ Scan and clock gating
 
 Full scan uses four chains: chains 0 to 2 on clk_core and chain 3 on clk_cfg, so no chain crosses domains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. scan_en gets its own buffer tree. In scan mode the reset synchronizers pass their pins through, so the tester controls the resets.
 
-Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on scan_en. They sit at the lane groups, the window, the sorter and the group decoder, each enabled from registers while its unit works.
+Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on scan_en. They sit at the lane groups, the window, the sorter and the group decoder, each enabled from registers while its unit works, and at the write-data registers of the ring and energy memories, one gate per SRAM.
 
 Floorplan
 ---------

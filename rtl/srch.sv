@@ -199,6 +199,7 @@ module srch #(
   srch_capture u_capture (
     .clk(clk_core),
     .rst_n(rst_core),
+    .scan_en(scan_en),
     .smp_valid(smp_valid),
     .smp_i(smp_i),
     .smp_q(smp_q),

@@ -176,7 +176,7 @@ module srch_accum (
     merge_last <= pend_last;
   end
 
-  // Each bank has its own merge and write-data register, so that the read-modify-write stays at the bank's pins.
+  // Each bank has its own merge and its own gated write-data register, so that the read-modify-write stays at the bank's pins.
   function automatic logic [63:0] merge_word(input logic [63:0] old, input logic [63:0] data, input logic [3:0] mask,
                                               input logic add);
     logic [63:0] result;
@@ -199,10 +199,17 @@ module srch_accum (
   for (genvar bank = 0; bank < 3; bank++) begin : g_merge
     assign merge_new[bank] = merge_word(bank_data[bank], merge_data, merge_mask, merge_add);
 
-    always_ff @(posedge gclk) begin
-      if (merge_valid && merge_bank[bank]) begin
-        write_data[bank] <= merge_new[bank];
-      end
+    logic write_clk;
+
+    srch_icg u_icg (
+      .clk(clk),
+      .en(merge_valid && merge_bank[bank]),
+      .test_en(scan_en),
+      .gclk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data[bank] <= merge_new[bank];
     end
   end
 

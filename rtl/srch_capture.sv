@@ -5,6 +5,7 @@ module srch_capture
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        smp_valid,
   input  logic [7:0]  smp_i,
   input  logic [7:0]  smp_q,
@@ -188,12 +189,19 @@ module srch_capture
     end
   end
 
-  // Each SRAM has its own write-data register, placed at its pins, and only the target bank's register loads.
+  // Each SRAM has its own write-data register, placed at its pins. A clock gate loads only the target bank's register, so no enable has to reach every bit across the strip.
   for (genvar bank = 0; bank < 3; bank++) begin : g_write
-    always_ff @(posedge clk) begin
-      if (late_valid && smp_count[1:0] == 2'd3 && word_bank == 2'(bank)) begin
-        write_data[bank] <= {late_sample, pack};
-      end
+    logic write_clk;
+
+    srch_icg u_icg (
+      .clk(clk),
+      .en(late_valid && smp_count[1:0] == 2'd3 && word_bank == 2'(bank)),
+      .test_en(scan_en),
+      .gclk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data[bank] <= {late_sample, pack};
     end
   end
 
