@@ -50,7 +50,7 @@ SYNTH_DONT_USE := sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
 CORE_UTILIZATION := 0.52
 CORE_ASPECT := 1.5
 MACRO_CHANNEL := 80
-CHANNEL_REGISTERS := 20
+CHANNEL_REGISTERS := 28
 ROUTE_LAYERS := Metal2-Metal5
 PIN_ORDER := flow/srch.pins
 
@@ -84,7 +84,7 @@ FLOW_COMMON = flow/setup.tcl $(SDC_FUNC) $(EOL_FILES) $(KIT_FILES)
 
 all: groute
 
-.PHONY: all synth floorplan scan place groute cts route eco final signoff ci-flow early eol check-floorplan test-eol test-layout-checks check-clock-routing check-clocks \
+.PHONY: all synth floorplan scan place groute cts hold-shift route eco final signoff ci-flow early eol check-floorplan test-eol test-layout-checks check-clock-routing check-clocks \
 	check-current-density power-sources \
 	test-floorplan-check versions clean FORCE
 
@@ -96,6 +96,7 @@ place: $(BUILD_DIR)/5_stitch.odb
 groute: $(BUILD_DIR)/6_groute.odb
 eol: $(EOL_DIR)/eol.json
 cts: $(BUILD_DIR)/4_cts.odb
+hold-shift: $(BUILD_DIR)/4_shift.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 final: $(BUILD_DIR)/final/srch.gds
@@ -182,15 +183,27 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key | $(LOG_DIR)
 	@echo "flow: cts (log $(LOG_DIR)/4_cts.log)"
 	@$(LAYOUT_SETTINGS) FLOW_DB=$(BUILD_DIR)/6_groute.odb $(call pnr_run,flow/cts.tcl,$(LOG_DIR)/4_cts.log)
 
+# Hold in scan shift mode, timed with that mode's constraints
+SDC_SHIFT := constraints/shift.sdc
+
+$(BUILD_DIR)/shift.key: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --files flow/hold_shift.tcl flow/post_cts.tcl flow/clock_report.tcl $(SDC_SHIFT) \
+		$(LAYOUT_COMMON) $(BUILD_DIR)/4_cts.odb --values "$(LAYOUT_SETTINGS)"
+
+$(BUILD_DIR)/4_shift.odb: $(BUILD_DIR)/shift.key | $(LOG_DIR)
+	@echo "flow: hold_shift (log $(LOG_DIR)/4_shift.log)"
+	@$(LAYOUT_SETTINGS) SDC=$(SDC_SHIFT) FLOW_DB=$(BUILD_DIR)/4_cts.odb \
+		$(call pnr_run,flow/hold_shift.tcl,$(LOG_DIR)/4_shift.log)
+
 ROUTE_TIME_LIMIT := 3000
 
-$(BUILD_DIR)/route.key: $(BUILD_DIR)/4_cts.odb FORCE
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/4_shift.odb FORCE
 	@$(STAMP) $@ --files flow/route.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
-		$(LAYOUT_COMMON) $(BUILD_DIR)/4_cts.odb --values "$(LAYOUT_SETTINGS)" $(ROUTE_TIME_LIMIT)
+		$(LAYOUT_COMMON) $(BUILD_DIR)/4_shift.odb --values "$(LAYOUT_SETTINGS)" $(ROUTE_TIME_LIMIT)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
 	@echo "flow: route (log $(LOG_DIR)/5_route.log)"
-	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) FLOW_DB=$(BUILD_DIR)/4_cts.odb \
+	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) FLOW_DB=$(BUILD_DIR)/4_shift.odb \
 		$(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log)
 
 # Sign-off's parasitics serve the ECO only when they were extracted from the

@@ -58,7 +58,10 @@ set aspect [flow_env CORE_ASPECT]
 set core_area [expr {($scan_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set core_width [snap [expr {$core_height * $aspect}] $site_width]
-set margin_x [expr {21 * $site_width}]
+# The side margins carry the vertical nets that pass the macro columns on
+# their outer side. Ten um of margin overflowed by 133% beside Q0 and H1
+# once those macros' read registers were fenced at their pins.
+set margin_x [expr {42 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
