@@ -294,7 +294,7 @@ power-sources: $(BUILD_DIR)/final/srch.gds
 SIGNOFF_JOBS := 8
 signoff: $(BUILD_DIR)/final/srch.gds power-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-clock-routing check-clocks check-current-density || status=1; \
 	$(MAKE) sim-scan sim-xcheck || status=1; \
 	exit $$status
@@ -354,15 +354,23 @@ picture-place: $(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/6_groute.odb
 	$(PYTHON) flow/picture.py --def $(BUILD_DIR)/5_stitch.def $(PICTURE_LEFS) \
 		--congestion $(BUILD_DIR)/reports/congestion.rpt --out $(BUILD_DIR)/reports/placement.png
 
+# Proofs that surviving mutants cannot be seen at the ports, each also run
+# on broken copies that must be refused
+prove-survivors:
+	$(PYTHON) tests/formal/run.py
+
+.PHONY: prove-survivors
+
 # Continuous integration
 # The bench, its mutants and coverage, the flow through global placement
 # with its equivalence proof and floorplan check, the early sign-off on the
-# placed design, the scan-shift and unknown-output simulations, and the
-# checks seen failing on bad inputs.
+# placed design, the proofs of the surviving mutants, the scan-shift and
+# unknown-output simulations, and the checks seen failing on bad inputs.
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 ci:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+	$(MAKE) prove-survivors
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
 	$(MAKE) sim-scan sim-xcheck

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# Scheduler proofs
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+BUILD = ROOT / "build" / "formal"
+TIME_LIMIT = 600
+
+# Each proof must end PROVEN by k-induction.
+PROOFS = ["sched_phase"]
+
+# Each broken copy of srch_sched.sv must be refused with a counterexample.
+BROKEN = {
+    "sched_phase_stale_offer": {
+        "proof": "sched_phase",
+        "about": "bat_valid comes out of reset high, so a batch with an unset phase is offered",
+        "old": "      gate_settle <= '0;\n      bat_valid <= 1'b0;\n",
+        "new": "      gate_settle <= '0;\n      bat_valid <= 1'b1;\n",
+    },
+    "sched_phase_drift": {
+        "proof": "sched_phase",
+        "about": "issue_phase steps while a batch is offered, which the mutant would pass on",
+        "old": "        ISS_OFFER: begin\n          if (bat_ready) begin\n",
+        "new": "        ISS_OFFER: begin\n          issue_phase <= issue_phase + 16'd1;\n          if (bat_ready) begin\n",
+    },
+}
+
+
+def run_sby(sby_file, workdir, cwd):
+    """Run one sby job in its own process group and return (status, seconds, log text)."""
+    if workdir.exists():
+        shutil.rmtree(workdir)
+    log_path = workdir.parent / (workdir.name + ".log")
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(["sby", "-f", "-d", str(workdir), str(sby_file)], cwd=cwd,
+                                   stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = process.wait(timeout=TIME_LIMIT)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = None
+    seconds = time.monotonic() - start
+    text = log_path.read_text(errors="replace")
+    if code is None:
+        return "TIMEOUT", seconds, text
+    match = re.search(r"DONE \((\w+), rc=(\d+)\)", text)
+    return (match.group(1) if match else "ERROR"), seconds, text
+
+
+def prove(name):
+    status, seconds, text = run_sby(HERE / (name + ".sby"), BUILD / name, HERE)
+    proven = status == "PASS" and "successful proof by k-induction" in text
+    verdict = "PROVEN" if proven else "NOT PROVEN"
+    print(f"{name:32s} {verdict:12s} {status:8s} {seconds:6.1f} s", flush=True)
+    return proven
+
+
+def refuse(name, case):
+    folder = BUILD / "broken" / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+
+    # patch a copy of the scheduler
+    source = (ROOT / "rtl" / "srch_sched.sv").read_text()
+    if source.count(case["old"]) != 1:
+        print(f"{name:32s} ERROR        the patch no longer matches rtl/srch_sched.sv", flush=True)
+        return False
+    (folder / "srch_sched.sv").write_text(source.replace(case["old"], case["new"]))
+
+    # point the proof's file list at the copy
+    lines = []
+    in_files = False
+    for line in (HERE / (case["proof"] + ".sby")).read_text().splitlines():
+        if line.startswith("["):
+            in_files = line.strip() == "[files]"
+        elif in_files and line.strip():
+            path = Path(line.strip())
+            line = str(folder / "srch_sched.sv") if path.name == "srch_sched.sv" else str((HERE / path).resolve())
+        lines.append(line)
+    sby_file = folder / (case["proof"] + ".sby")
+    sby_file.write_text("\n".join(lines) + "\n")
+
+    status, seconds, text = run_sby(sby_file, folder / "run", folder)
+    refused = status in ("FAIL", "UNKNOWN") and "Assert failed" in text
+    verdict = "REFUSED" if refused else "ACCEPTED"
+    print(f"{name:32s} {verdict:12s} {status:8s} {seconds:6.1f} s  ({case['about']})", flush=True)
+    for line in text.splitlines():
+        if "Assert failed" in line:
+            print("    " + line.split("##")[-1].strip(), flush=True)
+            break
+    return refused
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the scheduler proofs and their broken inputs.")
+    parser.add_argument("names", nargs="*", help="proofs or broken inputs to run (default: all)")
+    args = parser.parse_args()
+
+    if shutil.which("sby") is None or shutil.which("yosys") is None:
+        print("sby or yosys is not on PATH")
+        return 1
+    names = args.names or PROOFS + list(BROKEN)
+    unknown = [n for n in names if n not in PROOFS and n not in BROKEN]
+    if unknown:
+        print("unknown names: " + " ".join(unknown))
+        return 1
+    BUILD.mkdir(parents=True, exist_ok=True)
+
+    # run the proofs, then the broken inputs
+    failures = 0
+    for name in names:
+        print(f"running {name}", flush=True)
+        ok = prove(name) if name in PROOFS else refuse(name, BROKEN[name])
+        failures += not ok
+    print("formal: all passed" if failures == 0 else f"formal: {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
