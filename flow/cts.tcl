@@ -6,6 +6,20 @@ source flow/clock_nets.tcl
 source flow/clock_report.tcl
 source flow/route_layers.tcl
 
+# Release the fences
+# The read registers stay where placement put them. Without the fences the
+# tree's buffers may stand in the strips beside them; routed run 3, with the
+# fences kept, had clock pins of 359 ps at the typical corner there.
+set released 0
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr released
+}
+log_step "$released fences released"
+
 # Build both trees
 # Leaves are built to 0.2 ns at the slow corner, under the 0.3 ns of the
 # constraints, so that clock pins stay within 150 ps at the typical corner.

@@ -18,6 +18,51 @@ proc count_violations {} {
   list $setup $hold $limits
 }
 
+# Give each clock net over its slew limit a stronger driver
+# Repair leaves clock nets alone, and a few upper nets of routed run 4 came
+# out at 0.40 ns against 0.3 ns.
+proc upsize_clock_drivers {} {
+  set sizes {1 2 4 8 16}
+  set file $::report_dir/eco_clock_slew.txt
+  report_check_types -max_slew -violators > $file
+  set report [open $file]
+  set drivers {}
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+      continue
+    }
+    set slash [string last / $pin_name]
+    set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend drivers [[$term getInst] getName]
+      }
+    }
+  }
+  close $report
+  set changed 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$::block findInst $name]
+    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+      continue
+    }
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      continue
+    }
+    replace_cell $inst sg13g2_buf_[lindex $sizes [expr {$index + 1}]]
+    incr changed
+  }
+  log_step "$changed clock drivers upsized"
+}
+
 # Time the routed wires
 # Sign-off's own parasitics serve when they were extracted from this same
 # routed layout. Otherwise the layout is extracted here with the kit's rules.
@@ -40,12 +85,17 @@ log_step [format "before the ECO (%s): setup %.3f ns, hold %.3f ns, %d limit vio
   $source $setup_before $hold_before $limits_before]
 
 # Repair what is left
-if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
+# Sign-off times the slow corner with the extraction rules' maximum RC, about
+# 12% over the nominal RC read here, and found 0.21 ns less setup slack than
+# this stage on routed run 3. Setup is repaired with that much margin.
+set setup_margin 0.25
+if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.02
+  upsize_clock_drivers
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

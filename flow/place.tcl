@@ -67,6 +67,11 @@ log_step "$fenced cells fenced in all"
 # Place
 global_placement -timing_driven -density [flow_env PLACE_DENSITY]
 
+# Buffer the ports
+# Sign-off wants a buffer at every port that switches, and repair adds one
+# only where a port's wire is long.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

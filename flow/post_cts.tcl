@@ -5,6 +5,7 @@
 # tree is built.
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 # Pad hold into the macros

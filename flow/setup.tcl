@@ -75,6 +75,18 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::flow_sdc::$command ::$command
 }
 
+# Free the shift enable for repair
+# Each mode holds scan_en constant, and repair leaves a constant net alone,
+# so the shift enable's tree kept slews of 1.8 ns on routed run 3. With
+# scan_en free, repair sizes that tree and pads hold on the scan paths at the
+# functional clocks. The final reports keep the modes' constants.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+if {![info exists ::env(FLOW_KEEP_CONSTANTS)]} {
+  free_scan_enable
+}
+
 # Wires and cells
 source $platform_dir/setRC.tcl
 set_dont_use [flow_env DONT_USE]
