@@ -57,7 +57,7 @@ module srch_accum (
   logic        write_valid;
   logic [2:0]  write_bank;
   logic [8:0]  write_addr;
-  logic [63:0] write_data [3];
+  logic [2:0][63:0] write_data;
   logic        write_last;
 
   logic        stream_active;

@@ -55,7 +55,7 @@ module srch_capture
   logic        write_valid;
   logic [2:0]  write_bank;
   logic [8:0]  write_addr;
-  logic [63:0] write_data [3];
+  logic [2:0][63:0] write_data;
   logic [21:0] captured_words;
 
   logic [2:0]  read_bank;
