@@ -344,6 +344,7 @@ FORCE:
 
 # Benches
 include tb/bench.mk
+include tb/long.mk
 include tools/sim.mk
 
 # Pictures
@@ -358,19 +359,21 @@ picture-place: $(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/6_groute.odb
 # on broken copies that must be refused
 prove-survivors:
 	$(PYTHON) tests/formal/run.py
+	$(PYTHON) tests/formal/run_report.py
 
 .PHONY: prove-survivors
 
 # Continuous integration
 # The bench, its mutants and coverage, the flow through global placement
 # with its equivalence proof and floorplan check, the early sign-off on the
-# placed design, the proofs of the surviving mutants, the scan-shift and
+# placed design, the proofs of the surviving mutants, the long bench run
+# and its mutant, the scan-shift and
 # unknown-output simulations, and the checks seen failing on bad inputs.
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 ci:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-	$(MAKE) prove-survivors
+	$(MAKE) prove-survivors bench-long test-bench-long
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
 	$(MAKE) sim-scan sim-xcheck

@@ -25,6 +25,9 @@ READ_FIGURE_PREEMPT = 4
 READ_PRINT = 5
 READ_RANGE = 6
 
+SMP_HALF = m.SMP_MOD // 2
+SAMPLE_MEMORY = 1 << 19
+
 WCDMA_INTERVAL = 15
 TDSCDMA_INTERVAL = 45
 SLOT_CYCLES = 30 * m.SLOT_CHIPS
@@ -49,6 +52,26 @@ def check_codes():
     cross = {int(z0 @ np.roll(z1, k)) for k in range(0, m.GOLD_PERIOD, 4099)}
     assert cross <= {-1025, -1, 1023}, cross
     print("codes: PSC and SSC orthogonal, Gold sequences of period %d" % m.GOLD_PERIOD)
+
+
+# reference model with the sample counter's wrap
+
+class CounterSim(m.Sim):
+    """The reference model, with sample numbers compared modulo SMP_MOD as the array does.
+
+    The model numbers samples from the start of their epoch and never wraps them. The array takes
+    a batch whose first sample lies half the counter range or more behind capture as lying ahead
+    of it, so the batch waits until the counter comes round to it again, SMP_MOD samples later.
+    No other run gets that far from its base, so for them this is the plain model."""
+
+    def batch_start(self, job, epoch, first, npos):
+        if epoch == job.epoch and self.running is job:
+            captured = self.t.captured(job.sample_epoch, self.now, m.Profile.RANGES["capture"][0])
+            if captured - first >= SMP_HALF:
+                job.base += m.SMP_MOD
+                self.next_batch(job, self.now)
+                return
+        super().batch_start(job, epoch, first, npos)
 
 
 # signals
@@ -140,6 +163,8 @@ class Case:
         self.notes_allowed = ()
         self.before = []
         self.checks = []
+        self.latencies = {}
+        self.sample_period = 0
 
     # timeline
     def timer(self, start):
@@ -283,7 +308,8 @@ class Case:
         timeline = m.Timeline(self.events, self.sample_values, self.length)
         results = []
         for profile in m.standard_profiles(self.profiles):
-            sim = m.simulate(timeline, self.events, self.table, profile)
+            profile.RANGES = dict(m.Profile.RANGES, **self.latencies)
+            sim = CounterSim(timeline, self.events, self.table, profile).run()
             results.append((profile, sim))
             if sim.end_time is None:
                 raise SystemExit("%s: profile %s never reaches the end of the control stream (at %d)"
@@ -362,6 +388,18 @@ class Case:
         expected += [(w, True, 0) for w in optional]
         return expected
 
+    def sample_file(self):
+        """Samples for samples.hex: all of them, or one repeat when the testbench repeats them."""
+        if not self.sample_values:
+            return [(0, 0)]
+        if not self.sample_period:
+            return self.sample_values
+        values = np.asarray(self.sample_values, dtype=np.int64)
+        period = self.sample_period
+        if period > SAMPLE_MEMORY or not np.array_equal(values, np.resize(values[:period], values.shape)):
+            raise SystemExit("%s: samples do not repeat every %d" % (self.name, period))
+        return self.sample_values[:period]
+
     # output
     def save(self, expected):
         folder = os.path.join(CASES, self.name)
@@ -371,13 +409,13 @@ class Case:
         with open(os.path.join(folder, "time.hex"), "w") as f:
             for e in events:
                 f.write(e.record() + "\n")
-            f.write(m.Event("time", 0, 0xFFFFFFFF, arg=self.length).record() + "\n")
+            f.write(m.Event("time", 0, 0xFFFFFFFF, arg=self.length, arg2=self.sample_period).record() + "\n")
         with open(os.path.join(folder, "ctrl.hex"), "w") as f:
             for e in self.events:
                 if e.stream == "ctrl":
                     f.write(e.record() + "\n")
         with open(os.path.join(folder, "samples.hex"), "w") as f:
-            for i, q in self.sample_values or [(0, 0)]:
+            for i, q in self.sample_file():
                 f.write("%04x\n" % (((q & 0xFF) << 8) | (i & 0xFF)))
         with open(os.path.join(folder, "reports.hex"), "w") as f:
             for words, optional, seq in expected:
@@ -1129,6 +1167,57 @@ def run_reset(kind):
     return case
 
 
+def repeating_psc(rng, length, burst, psc_amp=10.0, noise=14.0):
+    """One PSC burst in noise, from sample 'burst' (even) of a block of samples."""
+    chips = np.zeros(length // 2, dtype=complex)
+    chips[:256] = psc_amp * m.psc_code() * (1 + 1j)
+    wave = half_chip_wave(np.roll(chips, burst // 2))
+    return quantize(wave + noise * (rng.standard_normal(length) + 1j * rng.standard_normal(length)))
+
+
+def run_smpwrap():
+    case = Case("smpwrap", seed=97, length=12_640_000)
+    case.timer(2 * m.SLOT_CHIPS - 500)
+
+    # a gap job anchored half the counter range before its window opens
+    # The scheduler first compares the job's base with capture 21 cycles after tmr_time shows
+    # win_start, and capture then counts the samples that arrived up to 13 cycles after it
+    # (both measured on the RTL). The offset leaves the base one captured word short of half the
+    # range behind that count, so the first batch is issued, while the array, which looks a few
+    # cycles later, finds it past half the range and waits for the counter to come round.
+    first_sample = 41
+    anchor_cycle = 30_000
+    open_cycle = anchor_cycle + 30 * 209_800
+    anchor = anchor_cycle - first_sample
+    seen = 4 * ((open_cycle + 13 - first_sample) // 4)
+    offset = seen - anchor - SMP_HALF + 4
+
+    # The model cannot place the first batch on that edge from the latencies that the interface
+    # leaves open. Take the gap start at its limit of 300 cycles, where every profile finds the
+    # batch past half the range, as the array does.
+    case.latencies = {"gap_start": (300, 300)}
+
+    # one PSC burst 300 samples into the job's positions, in samples that repeat every 49,152
+    # The period divides SMP_MOD, so sample n + SMP_MOD equals sample n, and the file stays short.
+    case.sample_period = 49_152
+    burst = (anchor + offset + 300) % case.sample_period // 2 * 2
+    case.samples(first_sample, 1, values=repeating_psc(case.rng, case.sample_period, burst))
+    bring_up(case)
+
+    case.at(200)
+    case.note(1)
+    fields = dict(gap_fields(case, open_cycle, 2), anchor_time=timer_value(case, anchor_cycle))
+    case.send(1, m.PSC, positions=512, periods=1, offset=offset, region=0, shift=6, **fields)
+    case.at(open_cycle + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.wait_report(1)
+    read_pass(case, m.PSC, 512)
+    finish(case)
+    peak = (burst - anchor - offset) % case.sample_period
+    case.checks.append(lambda expected: peak_index(expected, 1) == peak)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "searches": run_searches,
@@ -1140,6 +1229,7 @@ RUNS = {
     "reset_core": lambda: run_reset("core"),
     "reset_cfg": lambda: run_reset("cfg"),
     "reset_both": lambda: run_reset("both"),
+    "smpwrap": run_smpwrap,
 }
 
 

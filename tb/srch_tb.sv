@@ -141,6 +141,7 @@ module srch_tb;
   bit expect_seen [0:EXPECT_MAX-1];
   int expect_count;
   int watchdog_cycles;
+  int sample_period;
 
   int errors = 0;
   int cycle = 0;
@@ -185,14 +186,20 @@ module srch_tb;
       $finish;
     end
     watchdog_cycles = 0;
+    sample_period = 0;
     for (n = 0; n < TIME_MAX; n++) begin
       if (time_mem[n][159:152] == 0) begin
         watchdog_cycles = int'(time_mem[n][127:64]);
+        sample_period = int'(time_mem[n][31:0]);
         break;
       end
     end
     if (watchdog_cycles == 0) begin
       $display("BENCH FAIL case %s: time.hex has no end record", test_name);
+      $finish;
+    end
+    if (sample_period < 0 || sample_period > SAMPLE_MAX) begin
+      $display("BENCH FAIL case %s: samples repeat every %0d, beyond the sample memory", test_name, sample_period);
       $finish;
     end
     expect_count = 0;
@@ -282,7 +289,7 @@ module srch_tb;
     tmr_time = value[19:0];
     if (smp_interval != 0 && smp_left != 0 && cycle == smp_next) begin
       smp_valid = 1'b1;
-      {smp_q, smp_i} = sample_mem[smp_index];
+      {smp_q, smp_i} = sample_mem[sample_period != 0 ? smp_index % sample_period : smp_index];
       smp_index++;
       smp_next = cycle + smp_interval;
       if (smp_left > 0)
