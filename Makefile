@@ -176,7 +176,8 @@ LAYOUT_SETTINGS = $(FLOW_SETTINGS) CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAS
 LAYOUT_COMMON = $(FLOW_COMMON) flow/scenes.tcl $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/6_groute.odb FORCE
-	@$(STAMP) $@ --files flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/post_cts.tcl flow/route_layers.tcl $(LAYOUT_COMMON) \
+	@$(STAMP) $@ --files flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/post_cts.tcl \
+		flow/route_layers.tcl $(LAYOUT_COMMON) \
 		$(BUILD_DIR)/6_groute.odb --values "$(LAYOUT_SETTINGS)"
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key | $(LOG_DIR)
@@ -214,7 +215,7 @@ ECO_SPEF_MATCH = $(shell cmp -s $(BUILD_DIR)/final/srch.def $(BUILD_DIR)/5_route
 ECO_SPEF_FILES = $(if $(filter 1,$(ECO_SPEF_MATCH)),$(wildcard $(SIGNOFF_SPEF_DIR)/*.spef))
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ --files flow/eco.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ --files flow/eco.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/clock_nets.tcl \
 		$(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb $(ECO_SPEF_FILES) --values "$(LAYOUT_SETTINGS)" $(ECO_SPEF_MATCH)
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.key | $(LOG_DIR)

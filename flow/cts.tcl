@@ -5,6 +5,7 @@ source flow/scenes.tcl
 source flow/clock_nets.tcl
 source flow/clock_report.tcl
 source flow/route_layers.tcl
+source flow/skew_groups.tcl
 
 # Release the fences
 # The read registers stay where placement put them. Without the fences the
@@ -42,8 +43,11 @@ log_step "clock tree built"
 # The small clk_cfg tree ends about 1 ns before the clk_core tree, and the
 # crossing paths take that as skew: setup from core to cfg loses it and
 # hold from cfg to core needs it padded. Buffers at the clk_cfg root take the
-# difference down to the tolerance.
-set balance_tolerance 0.08
+# difference down to the tolerance. Each buffer adds about 0.09 ns, and the
+# routed wires moved the difference by -0.03 ns on routed run 7, so the
+# buffers stop once clk_cfg is within 0.04 ns of clk_core, below the 0.1 ns
+# that the design allows either way.
+set balance_tolerance 0.04
 set balance_cell sg13g2_buf_2
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -60,6 +64,15 @@ for {set count 0} {$count < 40} {incr count} {
 }
 log_step [format "clk_cfg root delayed by %d buffers, mean insertion difference %.3f ns" $count $difference]
 detailed_placement
+
+# Balance each macro's skew group
+# The groups must end within 0.2 ns on the routed layout, and routed run 4
+# drifted by up to 0.09 ns from the tree's estimates to the routed wires, so
+# the tree aims at 0.1 ns.
+set group_target 0.1
+set delays [balance_skew_groups $group_target 3 sg13g2_buf_1 0]
+detailed_placement
+log_step "$delays delay buffers put in front of early skew-group members"
 
 # Give the upper clock nets the end-of-life rule
 source [flow_env EOL_DIR]/clock_ndr.tcl

@@ -5,6 +5,8 @@ source flow/scenes.tcl
 source flow/post_cts.tcl
 source flow/clock_report.tcl
 source flow/route_layers.tcl
+source flow/skew_groups.tcl
+source flow/clock_nets.tcl
 
 proc count_violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -80,6 +82,7 @@ if {[flow_env ECO_SPEF_MATCH] eq "1" && $spef_slow ne "" && $spef_fast ne ""} {
   set source extraction
 }
 lassign [count_violations] setup_before hold_before limits_before
+set group_before [report_skew_groups $report_dir/eco_skew_groups_before.txt 0.2]
 report_slacks $report_dir/eco_before.txt
 log_step [format "before the ECO (%s): setup %.3f ns, hold %.3f ns, %d limit violations" \
   $source $setup_before $hold_before $limits_before]
@@ -89,13 +92,31 @@ log_step [format "before the ECO (%s): setup %.3f ns, hold %.3f ns, %d limit vio
 # 12% over the nominal RC read here, and found 0.21 ns less setup slack than
 # this stage on routed run 3. Setup is repaired with that much margin.
 set setup_margin 0.25
-if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0} {
+if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $group_before > 0.12} {
   remove_fillers
   global_route -start_incremental
   repair_design
+  upsize_clock_drivers
+  set delays [balance_skew_groups 0.12 2 sg13g2_buf_1 1]
+  log_step "$delays delay buffers put in front of early skew-group members"
+
+  # Give the end-of-life rule to the nets that the delays lifted above the leaves
+  # Their wires are taken off, so that they are routed again under the rule
+  # and on the clock layers.
+  set lifted 0
+  foreach net [upper_clock_nets {clk_core clk_cfg}] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    assign_ndr -ndr clock_eol -net [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr lifted
+  }
+  log_step "$lifted clock nets given the end-of-life rule behind the delays"
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.02
-  upsize_clock_drivers
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
