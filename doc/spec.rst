@@ -237,7 +237,7 @@ The scheduler hands the array one batch at a time. The array takes the next comm
 
 Batches end in the order in which they were accepted. After abort the scheduler waits for idle. A batch is dropped by abort, or ends with bat_done or bat_overrun, never two of these. The array checks the samples itself against captured: a batch starts when captured is above bat_first + LANES / G + 2 x L + 2, modulo SMP_MOD (so even masked lanes read captured samples), and overruns when bat_first is below captured - 6,080.
 
-srch_energy and srch_accum sit between the lanes and the energy memories and are internal to the datapath. Each energy memory has its own merge (the saturating add of the read word and the new energies) and its own gated write-data register, so that the read-modify-write of a bank stays in the strip below its pins. srch_accum also streams a region of energies for the scheduler:
+srch_energy and srch_accum sit between the lanes and the energy memories and are internal to the datapath. Each energy memory has its own merge (the saturating add of the read word and the new energies) and its own gated write-data register, so that the read-modify-write of one bank needs no wire to the others. srch_accum also streams a region of energies for the scheduler:
 
 .. list-table:: srch_accum (readout)
    :header-rows: 1
@@ -459,9 +459,31 @@ Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on sca
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros, and fixed at RTL freeze. The ten macros take 1.185 mm2. The flow computes the core from the scan netlist: in run 01 the standard cells took 1,198,179 um2, so the core is (1,198,179 + 1,184,983) / 0.52 = 4,583,004 um2, or 2,625.60 x 1,750.14 um at 1.5:1, and the die 2,645.76 x 1,772.82 um. The RTL is not frozen yet, so these figures follow the netlist.
+The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros, and fixed at RTL freeze. The RTL is frozen at commit 1deb7b6. Its netlist has 60,250 cells and 12,082 flops (the same as at commit 2cd0102, whose register arrays that commit only redeclared), and gave the outline of routed runs 3 to 5:
 
-Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 and the hypothesis memories H0, H1 stand in a column against the west core edge, from the north edge down, 1,212 um tall with their channels. The energy memories E0, E1, E2 and the queue Q0 stand in a column against the east edge, 1,013 um tall. The code table C0 stands at the north edge in the middle, next to the lanes that read it. A channel of 80 um lies below every macro for its pins and interface registers, and no channel drains through a strip narrower than 150 um.
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, every flop at its scan twin's area
+     - 1,214,643 um2
+   * - ten macros
+     - 1,184,983 um2
+   * - core at 52%
+     - (1,214,643 + 1,184,983) / 0.52 = 4,614,666 um2
+   * - core height
+     - sqrt(4,614,666 / 1.5) = 1,753.98 um, rounded up to 465 rows of 3.78 um = 1,757.70 um
+   * - core width
+     - 1.5 x 1,757.70 = 2,636.55 um, rounded up to 5,493 sites of 0.48 um = 2,636.64 um
+   * - core area
+     - 4,634,422 um2, 51.8% used at the floorplan
+   * - die
+     - 2,636.64 + 2 x 20.16 = 2,676.96 um by 1,757.70 + 2 x 11.34 = 1,780.38 um, 4,766,006 um2
+
+The side margins carry the vertical nets that pass the macro columns on their outer side. A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+
+Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 and the hypothesis memories H0, H1 stand in a column against the west core edge, from the north edge down, 1,212 um tall with their channels. The energy memories E0, E1, E2 and the queue Q0 stand in a column against the east edge, 1,013 um tall. The code table C0 stands at the north edge in the middle, next to the lanes that read it. A channel of 80 um lies below every macro for its pins and interface registers, and no channel drains through a strip narrower than 150 um. The upper 28 um of each channel holds the macro's read registers and the tie cells of its constant pins, fenced there during placement. The read registers of E0 to E2 are not fenced, because their read-modify-write runs through the merge and back within one cycle. The rest of the channel is kept free of cells for the pin nets.
 
 .. list-table:: Regions
    :header-rows: 1
