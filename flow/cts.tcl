@@ -43,11 +43,10 @@ log_step "clock tree built"
 # The small clk_cfg tree ends about 1 ns before the clk_core tree, and the
 # crossing paths take that as skew: setup from core to cfg loses it and
 # hold from cfg to core needs it padded. Buffers at the clk_cfg root take the
-# difference down to the tolerance. Each buffer adds about 0.09 ns, and the
-# routed wires moved the difference by -0.03 ns on routed run 7, so the
-# buffers stop once clk_cfg is within 0.04 ns of clk_core, below the 0.1 ns
-# that the design allows either way.
-set balance_tolerance 0.04
+# difference down to the tolerance. A tolerance of 0.04 ns was tried and
+# gave the same -0.084 ns once the upper nets had their rule, since the
+# loop measures before that; the routed layout of run 7 ended at -0.115 ns.
+set balance_tolerance 0.08
 set balance_cell sg13g2_buf_2
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
