@@ -152,6 +152,6 @@ Every bench run named above passes under the sign-off command's bench check, wit
 
 R8: at placement density 0.50 with a Metal2 reserve in the die margins, global route leaves 10 tracks of overflow at two inner corners of the macro columns, and detailed routing closes with no violation (runs/groute_margin.rst). The congestion is marked in the README's picture. Zero overflow is not yet reached.
 
-R9: not met. Sign-off of routed run 2 finds 81 of 11,826 clock pins over 150 ps at the typical corner, because some clock leaves join read registers in several macro channels (runs/cts_cluster_span.rst).
+R9: met. Sign-off of routed run 5 finds every clock pin within 150 ps at the typical corner, in both modes; routed run 2 had 81 pins over, from clock leaves that joined read registers of several macro channels. The read registers are now fenced below their macros and the fences are released before the tree (runs/signoff_routed_run3.rst).
 
-R12: not met. The 512-word read paths themselves meet timing, but five macro skew groups spread more than 0.2 ns (S1 0.879 ns) in routed run 2, for the same placement cause.
+R12: met on routed run 7. The 512-word read paths meet setup at sign-off of routed run 5 (worst setup slack of the design +0.117 ns). Every macro's skew group ends within 0.118 ns on routed run 7, after delays at the tree and in the ECO (runs/skew_groups.rst); on routed run 5, which had the tree's delays only, S1 spread 0.272 ns. Sign-off was not run again on routed run 7.

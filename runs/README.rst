@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the layout stages on the netlist of 59,619 cells (11,826 registers) at LANES = 32. Slacks are at the slow corner with the end-of-life derates, on ideal clocks up to global route, on placement estimates after the clock tree, and on extracted wires after routing. Overflow counts global-routing tracks over the adjusted capacity.
+Each row is one run of the layout stages at LANES = 32, on the netlist of 59,619 cells (11,826 registers) up to routed run 2 and on that of 60,250 cells (12,082 registers) from routed run 3. Slacks are at the slow corner with the end-of-life derates, on ideal clocks up to global route, on placement estimates after the clock tree, and on extracted wires after routing. Overflow counts global-routing tracks over the adjusted capacity.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +79,41 @@ Each row is one run of the layout stages on the netlist of 59,619 cells (11,826 
      - 0
      - 55.2%
 
+   * - routed run 3 (fences, a tie cell a load, shift hold)
+     - final, GDS, sign-off
+     - +0.020 (flow), -0.189 (sign-off)
+     - 0 (flow)
+     - +0.062 (sign-off, fast)
+     - 15 at global route
+     - 0
+     - 57.1%
+   * - routed run 4 (scan_en free in repair, port buffers, fences released before the tree)
+     - final, GDS
+     - +0.272 (flow)
+     - 0 (flow)
+     - +0.057 (flow)
+     - 15 at global route
+     - 0
+     - not read
+   * - routed run 5 (skew-group delays at the tree)
+     - final, GDS, sign-off
+     - +0.186 (flow), +0.117 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 15 at global route
+     - 0
+     - 56.9%
+   * - routed run 7 (skew-group delays in the ECO too)
+     - final, GDS, own checks
+     - +0.324 (flow)
+     - 0 (flow)
+     - +0.050 (flow)
+     - 15 at global route
+     - 0
+     - 56.9%
+
+Utilization counts cells and macros over the core, from sign-off's or the clock check's figures. Routed run 6 is not listed: it is run 7 without the rule on the lifted clock nets (runs/skew_groups.rst).
+
 Records
 -------
 
@@ -105,3 +140,9 @@ Records
      - clock leaves bounded to 100 um clusters
    * - signoff_routed_run2.rst
      - the first whole sign-off and its failures
+   * - signoff_routed_run3.rst
+     - the shift enable's repair, port buffers, the ECO's setup margin and packed register arrays
+   * - skew_groups.rst
+     - skew-group delays at the tree and in the ECO
+   * - signoff_routed_run5.rst
+     - the first sign-off in which no check fails but on stale pending rows
