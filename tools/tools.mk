@@ -34,3 +34,9 @@ equiv_run = $(PYTHON) tools/equiv.py --design $(DESIGN_JSON) --netlist $(1) --wo
 
 # Versions for the record
 tool_versions = for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version 2>&1 | head -1; done
+
+# Cell count of each unit, each synthesized alone
+unit_cells_run = env SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(DESIGN_FILES)" SYNTH_CELL_LIB=$(CELL_LIB_SLOW) \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_SLOW)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(SC_LEF) \
+	SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE) $(SYNTH_DONT_USE)" SYNTH_PERIOD=$(2) \
+	$(SYNTH) tools/unit_cells.tcl $(1)
