@@ -24,7 +24,10 @@ hierarchy_run = $(SYNTH) elab --top $(DESIGN_TOP) --keep-hier --threads $(THREAD
 # Place and route
 # Every layout step runs in a fresh session from the previous step's
 # database, so a stage can be redone alone.
-pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+# The router's own command that holds the upper clock nets to their layers
+# stands in a hook, which the flow's clock-rule step sources.
+PNR_HOOKS := tools/clock_layers.tcl
+pnr_run = env CLOCK_LAYER_HOOK=tools/clock_layers.tcl $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
 	|| { tail -40 $(2); exit 1; }
 
 # Equivalence
