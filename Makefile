@@ -47,10 +47,17 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sd
 SYNTH_DONT_USE := sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
 
 # Floorplan
+# The outline is frozen with the RTL (the specification's Floorplan section
+# derives it), so a later synthesis cannot move it.
 CORE_UTILIZATION := 0.52
-CORE_ASPECT := 1.5
+CORE_WIDTH := 2574.24
+CORE_HEIGHT := 1716.12
+DIE_WIDTH := 2614.56
+DIE_HEIGHT := 1738.80
 MACRO_CHANNEL := 80
 CHANNEL_REGISTERS := 28
+# Macros whose read registers stay out of the fences
+FENCE_SKIP := u_accum.*
 ROUTE_LAYERS := Metal2-Metal5
 PIN_ORDER := flow/srch.pins
 
@@ -72,8 +79,9 @@ SCAN_CHAINS_CORE := 3
 FLOW_SETTINGS = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD_DIR) \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	CELL_LIB=$(CELL_LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS_SLOW)" SDC=$(SDC_FUNC) EOL_CORNER=$(EOL_CORNER) \
-	DONT_USE="$(DONT_USE)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
-	MACRO_CHANNEL=$(MACRO_CHANNEL) CHANNEL_REGISTERS=$(CHANNEL_REGISTERS) ROUTE_LAYERS=$(ROUTE_LAYERS) \
+	DONT_USE="$(DONT_USE)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+	DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+	MACRO_CHANNEL=$(MACRO_CHANNEL) CHANNEL_REGISTERS=$(CHANNEL_REGISTERS) FENCE_SKIP='$(FENCE_SKIP)' ROUTE_LAYERS=$(ROUTE_LAYERS) \
 	PIN_ORDER=$(PIN_ORDER) PDN_TM1_WIDTH=$(PDN_TM1_WIDTH) PDN_TM1_PITCH=$(PDN_TM1_PITCH) \
 	PDN_TM1_OFFSET=$(PDN_TM1_OFFSET) PDN_SRAM_M5_WIDTH=$(PDN_SRAM_M5_WIDTH) \
 	PDN_SRAM_M5_PITCH=$(PDN_SRAM_M5_PITCH) PDN_SRAM_M5_OFFSET=$(PDN_SRAM_M5_OFFSET) \
@@ -84,7 +92,7 @@ FLOW_COMMON = flow/setup.tcl $(SDC_FUNC) $(EOL_FILES) $(KIT_FILES)
 
 all: groute
 
-.PHONY: all synth floorplan scan place groute cts hold-shift route eco final signoff ci-flow early eol check-floorplan test-eol test-layout-checks check-clock-routing check-clocks \
+.PHONY: unit-cells all synth floorplan scan place groute cts hold-shift route eco final signoff ci-flow early eol check-floorplan test-eol test-layout-checks check-clock-routing check-clocks \
 	check-current-density power-sources \
 	test-floorplan-check versions clean FORCE
 
@@ -176,7 +184,7 @@ LAYOUT_SETTINGS = $(FLOW_SETTINGS) CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAS
 LAYOUT_COMMON = $(FLOW_COMMON) flow/scenes.tcl $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/6_groute.odb FORCE
-	@$(STAMP) $@ --files flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/post_cts.tcl \
+	@$(STAMP) $@ --files flow/cts.tcl flow/clock_nets.tcl $(PNR_HOOKS) flow/clock_report.tcl flow/skew_groups.tcl flow/post_cts.tcl \
 		flow/route_layers.tcl $(LAYOUT_COMMON) \
 		$(BUILD_DIR)/6_groute.odb --values "$(LAYOUT_SETTINGS)"
 
@@ -199,7 +207,7 @@ $(BUILD_DIR)/4_shift.odb: $(BUILD_DIR)/shift.key | $(LOG_DIR)
 ROUTE_TIME_LIMIT := 3000
 
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/4_shift.odb FORCE
-	@$(STAMP) $@ --files flow/route.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ --files flow/route.tcl flow/clock_nets.tcl $(PNR_HOOKS) flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
 		$(LAYOUT_COMMON) $(BUILD_DIR)/4_shift.odb --values "$(LAYOUT_SETTINGS)" $(ROUTE_TIME_LIMIT)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
@@ -207,21 +215,13 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
 	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) FLOW_DB=$(BUILD_DIR)/4_shift.odb \
 		$(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log)
 
-# Sign-off's parasitics serve the ECO only when they were extracted from the
-# layout that the ECO starts from.
-SIGNOFF_SPEF_DIR := build/signoff/srch/parasitics
-ECO_SPEF_MATCH = $(shell cmp -s $(BUILD_DIR)/final/srch.def $(BUILD_DIR)/5_route.def 2>/dev/null && \
-	ls $(SIGNOFF_SPEF_DIR)/*.spef > /dev/null 2>&1 && echo 1 || echo 0)
-ECO_SPEF_FILES = $(if $(filter 1,$(ECO_SPEF_MATCH)),$(wildcard $(SIGNOFF_SPEF_DIR)/*.spef))
-
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ --files flow/eco.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/clock_nets.tcl \
-		$(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb $(ECO_SPEF_FILES) --values "$(LAYOUT_SETTINGS)" $(ECO_SPEF_MATCH)
+		$(PNR_HOOKS) $(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb --values "$(LAYOUT_SETTINGS)"
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.key | $(LOG_DIR)
 	@echo "flow: eco (log $(LOG_DIR)/5_eco.log)"
-	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) ECO_SPEF_DIR=$(SIGNOFF_SPEF_DIR) \
-		ECO_SPEF_MATCH=$(ECO_SPEF_MATCH) FLOW_DB=$(BUILD_DIR)/5_route.odb \
+	@$(LAYOUT_SETTINGS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) FLOW_DB=$(BUILD_DIR)/5_route.odb \
 		$(call pnr_run,flow/eco.tcl,$(LOG_DIR)/5_eco.log)
 
 $(BUILD_DIR)/final.key: $(BUILD_DIR)/5_eco.odb FORCE
@@ -244,6 +244,15 @@ $(BUILD_DIR)/final/srch.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 		$(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(MACRO_GDS) $(CELL_GDS)) \
 		--map $(PLATFORM_DIR)/sg13g2.map --out $@
 
+# Cell count by unit
+UNITS := srch_capture srch_code srch_array srch_energy srch_accum srch_groups srch_peaks srch_report srch_sched srch_cfg
+unit-cells: | $(BUILD_DIR)
+	@for unit in $(UNITS); do \
+		echo "unit-cells: $$unit"; \
+		$(call unit_cells_run,$$unit,8.68) > $(BUILD_DIR)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD_DIR)/unit_$$unit.log; exit 1; }; \
+	done
+	@$(PYTHON) flow/unit_cells.py $(addprefix $(BUILD_DIR)/unit_,$(addsuffix .log,$(UNITS)))
+
 # Equivalence of the placed netlist
 $(BUILD_DIR)/equiv.key: $(BUILD_DIR)/5_stitch.odb FORCE
 	@$(STAMP) $@ --design $(DESIGN_JSON) --files tools/equiv.py $(BUILD_DIR)/5_stitch.v $(KIT_FILES)
@@ -257,7 +266,7 @@ $(BUILD_DIR)/equiv.pass: $(BUILD_DIR)/equiv.key
 check-floorplan: $(BUILD_DIR)/5_stitch.odb
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD_DIR)/5_stitch.def --tech-lef $(TECH_LEF) \
 		--macro-lefs $(MACRO_LEFS) --cell-lef $(SC_LEF) --chains $(BUILD_DIR)/reports/scan_chains.txt \
-		--pin-order $(PIN_ORDER) --utilization $(CORE_UTILIZATION) --channel $(MACRO_CHANNEL) --register-strip $(CHANNEL_REGISTERS) \
+		--pin-order $(PIN_ORDER) --utilization $(CORE_UTILIZATION) --die $(DIE_WIDTH) $(DIE_HEIGHT) --channel $(MACRO_CHANNEL) --register-strip $(CHANNEL_REGISTERS) \
 		--route-layers $(ROUTE_LAYERS)
 
 ci-flow: $(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/equiv.pass check-floorplan
@@ -311,7 +320,7 @@ test-floorplan-check:
 	@echo "test-floorplan-check: a DEF with a rotated macro and a pin on the north edge must fail"
 	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad.def --tech-lef $(TECH_LEF) \
 		--macro-lefs $(MACRO_LEFS) --cell-lef $(SC_LEF) --chains tests/cases/floorplan_bad_chains.txt \
-		--pin-order $(PIN_ORDER) --utilization $(CORE_UTILIZATION) --channel $(MACRO_CHANNEL) --register-strip $(CHANNEL_REGISTERS) \
+		--pin-order $(PIN_ORDER) --utilization $(CORE_UTILIZATION) --die $(DIE_WIDTH) $(DIE_HEIGHT) --channel $(MACRO_CHANNEL) --register-strip $(CHANNEL_REGISTERS) \
 		--route-layers $(ROUTE_LAYERS); \
 		then echo "test-floorplan-check: FAIL, the bad floorplan passed"; exit 1; \
 		else echo "test-floorplan-check: PASS, refused"; fi

@@ -76,6 +76,7 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--tolerance", type=float, default=0.04)
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--register-strip", type=float, default=0.0)
     parser.add_argument("--route-layers", required=True)
@@ -92,6 +93,12 @@ def main():
     layout = read_def(args.def_file)
     sizes = lef_sizes([args.cell_lef] + args.macro_lefs)
     macro_names = set(lef_sizes(args.macro_lefs))
+
+    # outline
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    check(die[0] == 0 and die[1] == 0 and abs(width - args.die[0]) < 1e-3 and abs(height - args.die[1]) < 1e-3,
+          f"die {width:.2f} x {height:.2f} um at the origin, frozen at {args.die[0]:.2f} x {args.die[1]:.2f} um")
 
     # utilization
     if not layout["rows"]:

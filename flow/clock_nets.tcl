@@ -47,3 +47,101 @@ proc upper_clock_nets {ports} {
   }
   return $upper
 }
+
+# Give every clock net above the leaves the end-of-life rule
+# Nets that already carry the rule keep it. With wires_off set, a net that
+# gets the rule loses its wire, so that the router lays it again under the
+# rule and on the clock layers. Every upper net is listed in the file.
+proc give_clock_rule {file wires_off} {
+  if {[$::block findNonDefaultRule clock_eol] eq "NULL"} {
+    source [flow_env EOL_DIR]/clock_ndr.tcl
+  }
+  set upper [upper_clock_nets {clk_core clk_cfg}]
+  set given 0
+  foreach net $upper {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    assign_ndr -ndr clock_eol -net [$net getName]
+    if {$wires_off && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr given
+  }
+  set list [open $file w]
+  foreach net $upper {
+    puts $list [$net getName]
+  }
+  close $list
+
+  # Hold them to the clock layers
+  # The router's own hook does it, since the rule alone does not bind the
+  # detailed router's layers.
+  set ::clock_rule_nets [lmap net $upper { $net getName }]
+  source [flow_env CLOCK_LAYER_HOOK]
+  log_step "$given clock nets given clock_eol on Metal4 and Metal5, [llength $upper] above the leaves in all"
+  return $given
+}
+
+# Bring the clk_cfg tree's mean insertion to clk_core's
+# The small clk_cfg tree ends about 1 ns before the clk_core tree, and the
+# crossing paths take that as skew. Buffers in a chain at the clk_cfg root
+# make up the difference. A buffer is added while clk_cfg is more than the
+# tolerance early. Only when none was added is the buffer next to the port
+# taken off, while clk_cfg is more than the tolerance late. The estimate
+# script runs before each measurement, and is empty on extracted wires.
+proc balance_cfg_root {tolerance cell estimate} {
+  set added 0
+  set removed 0
+  eval $estimate
+  set difference [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+  while {$difference > $tolerance && $added < 40} {
+    set root [[$::block findBTerm clk_cfg] getNet]
+    set buffer [insert_buffer -buffer_cell $cell -net [$root getName] \
+      -buffer_name clk_cfg_delay -net_name clk_cfg_delay]
+    set_dont_touch $buffer
+    incr added
+    eval $estimate
+    set difference [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+  }
+  while {!$added && $difference < -$tolerance && [remove_cfg_delay]} {
+    incr removed
+    eval $estimate
+    set difference [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+  }
+  log_step [format "clk_cfg root: %d delay buffers added, %d removed, mean insertion difference %.3f ns" \
+    $added $removed $difference]
+  return $difference
+}
+
+# Take the delay buffer next to the clk_cfg port out of the chain
+# Its loads move to the port's net, and that net loses its wire.
+proc remove_cfg_delay {} {
+  set root [[$::block findBTerm clk_cfg] getNet]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![string match clk_cfg_delay* [$inst getName]] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set below [$output getNet]
+    unset_dont_touch [get_cells [$inst getName]]
+    set loads {}
+    foreach term [$below getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    foreach term $loads {
+      $term disconnect
+      $term connect $root
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    if {[$root getWire] ne "NULL"} {
+      odb::dbWire_destroy [$root getWire]
+    }
+    return 1
+  }
+  return 0
+}

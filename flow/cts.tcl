@@ -39,54 +39,27 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $clus
   -max_skew $skew_limit -apply_ndr none
 log_step "clock tree built"
 
-# Delay the clk_cfg tree to meet clk_core's
-# The small clk_cfg tree ends about 1 ns before the clk_core tree, and the
-# crossing paths take that as skew: setup from core to cfg loses it and
-# hold from cfg to core needs it padded. Buffers at the clk_cfg root take the
-# difference down to the tolerance. A tolerance of 0.04 ns was tried and
-# gave the same -0.084 ns once the upper nets had their rule, since the
-# loop measures before that; the routed layout of run 7 ended at -0.115 ns.
-set balance_tolerance 0.08
-set balance_cell sg13g2_buf_2
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set cfg_root [[$block findBTerm clk_cfg] getNet]
-for {set count 0} {$count < 40} {incr count} {
-  set difference [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
-  if {$difference < $balance_tolerance} {
-    break
-  }
-  set buffer [insert_buffer -buffer_cell $balance_cell -net [$cfg_root getName] \
-    -buffer_name clk_cfg_delay -net_name clk_cfg_delay]
-  set_dont_touch $buffer
-  estimate_parasitics -placement
-}
-log_step [format "clk_cfg root delayed by %d buffers, mean insertion difference %.3f ns" $count $difference]
-detailed_placement
-
 # Balance each macro's skew group
 # The groups must end within 0.2 ns on the routed layout, and routed run 4
 # drifted by up to 0.09 ns from the tree's estimates to the routed wires, so
 # the tree aims at 0.1 ns.
+set_propagated_clock [all_clocks]
 set group_target 0.1
 set delays [balance_skew_groups $group_target 3 sg13g2_buf_1 0]
 detailed_placement
 log_step "$delays delay buffers put in front of early skew-group members"
 
 # Give the upper clock nets the end-of-life rule
-source [flow_env EOL_DIR]/clock_ndr.tcl
-set upper [upper_clock_nets {clk_core clk_cfg}]
-foreach net $upper {
-  assign_ndr -ndr clock_eol -net [$net getName]
-}
-set rule_file [open $report_dir/cts_upper_nets.txt w]
-foreach net $upper {
-  puts $rule_file [$net getName]
-}
-close $rule_file
-log_step "[llength $upper] clock nets above the leaves carry clock_eol on Metal4 and Metal5"
+give_clock_rule $report_dir/cts_upper_nets.txt 0
 
 source flow/post_cts.tcl
+
+# Delay the clk_cfg tree to meet clk_core's
+# The difference is measured once the upper nets carry their rule, and the
+# ECO measures it again on the extracted wires.
+balance_cfg_root 0.05 sg13g2_buf_2 {estimate_parasitics -placement}
+give_clock_rule $report_dir/cts_upper_nets.txt 0
+detailed_placement
 
 # Repair behind the tree
 estimate_parasitics -placement

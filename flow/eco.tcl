@@ -66,33 +66,22 @@ proc upsize_clock_drivers {} {
 }
 
 # Time the routed wires
-# Sign-off's own parasitics serve when they were extracted from this same
-# routed layout. Otherwise the layout is extracted here with the kit's rules.
-set spef_dir [flow_env ECO_SPEF_DIR]
-set spef_slow [lindex [glob -nocomplain $spef_dir/*slow*.spef] 0]
-set spef_fast [lindex [glob -nocomplain $spef_dir/*fast*.spef] 0]
-if {[flow_env ECO_SPEF_MATCH] eq "1" && $spef_slow ne "" && $spef_fast ne ""} {
-  log_step "reading sign-off parasitics $spef_slow and $spef_fast"
-  read_spef -corner slow $spef_slow
-  read_spef -corner fast $spef_fast
-  set source signoff
-} else {
-  set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-  extract_parasitics -for_timing
-  set source extraction
-}
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
 lassign [count_violations] setup_before hold_before limits_before
 set group_before [report_skew_groups $report_dir/eco_skew_groups_before.txt 0.2]
 report_slacks $report_dir/eco_before.txt
-log_step [format "before the ECO (%s): setup %.3f ns, hold %.3f ns, %d limit violations" \
-  $source $setup_before $hold_before $limits_before]
+set insertion_before [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+log_step [format "before the ECO: setup %.3f ns, hold %.3f ns, %d limit violations, insertion difference %.3f ns" \
+  $setup_before $hold_before $limits_before $insertion_before]
 
 # Repair what is left
 # Sign-off times the slow corner with the extraction rules' maximum RC, about
 # 12% over the nominal RC read here, and found 0.21 ns less setup slack than
 # this stage on routed run 3. Setup is repaired with that much margin.
 set setup_margin 0.25
-if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $group_before > 0.12} {
+if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $group_before > 0.12
+    || abs($insertion_before) > 0.05} {
   remove_fillers
   global_route -start_incremental
   repair_design
@@ -100,21 +89,11 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   set delays [balance_skew_groups 0.12 2 sg13g2_buf_1 1]
   log_step "$delays delay buffers put in front of early skew-group members"
 
-  # Give the end-of-life rule to the nets that the delays lifted above the leaves
-  # Their wires are taken off, so that they are routed again under the rule
-  # and on the clock layers.
-  set lifted 0
-  foreach net [upper_clock_nets {clk_core clk_cfg}] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    assign_ndr -ndr clock_eol -net [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr lifted
-  }
-  log_step "$lifted clock nets given the end-of-life rule behind the delays"
+  # Bring the clk_cfg tree to clk_core's on the extracted wires
+  balance_cfg_root 0.05 sg13g2_buf_2 {}
+
+  # Give the rule to the nets that the delays lifted above the leaves
+  give_clock_rule $report_dir/eco_upper_nets.txt 1
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.02
   detailed_placement
@@ -130,8 +109,9 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
   extract_parasitics -for_timing
   lassign [count_violations] setup_after hold_after limits_after
-  log_step [format "after the ECO: setup %.3f ns, hold %.3f ns, %d limit violations" \
-    $setup_after $hold_after $limits_after]
+  set insertion_after [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+  log_step [format "after the ECO: setup %.3f ns, hold %.3f ns, %d limit violations, insertion difference %.3f ns" \
+    $setup_after $hold_after $limits_after $insertion_after]
 } else {
   # Keep the routed files
   # The session's database has been extracted, which drops the router's

@@ -6,10 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-proc snap {value step} {
-  expr {round(ceil($value / $step - 1e-9)) * $step}
-}
-
 proc find_macro {pattern master} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -50,28 +46,34 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-# Size the core
-# The outline counts every flop at its scan twin's area, since the flops are
-# swapped right after the floorplan and placement starts from that netlist.
-set utilization [flow_env CORE_UTILIZATION]
-set aspect [flow_env CORE_ASPECT]
-set core_area [expr {($scan_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
-# The side margins carry the vertical nets that pass the macro columns on
-# their outer side. Ten um of margin overflowed by 133% beside Q0 and H1
-# once those macros' read registers were fenced at their pins.
-set margin_x [expr {42 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Take the frozen outline
+# The outline was derived once, at the RTL freeze, from 52% utilization of
+# the netlist with every flop counted at its scan twin's area. It is fixed
+# from then on, so only its utilization is measured here.
+set core_width [flow_env CORE_WIDTH]
+set core_height [flow_env CORE_HEIGHT]
+set die_width [flow_env DIE_WIDTH]
+set die_height [flow_env DIE_HEIGHT]
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height \
+    margin_x $margin_x $site_width margin_y $margin_y $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "flow: $name of $value um is off the grid of $step um"
+  }
+}
+set utilization [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]
 log_step [format "cells: %d, %.0f um2 as synthesized, %.0f um2 with %d scan flops" \
   $cell_count $cell_area $scan_area $flop_count]
 log_step [format "macros: %.0f um2" $macro_area]
-log_step [format "core: (%.0f + %.0f) / %.2f = %.0f um2, height sqrt(%.0f / %.1f) = %.2f um, width %.2f um" \
-  $scan_area $macro_area $utilization $core_area $core_area $aspect $core_height $core_width]
-log_step [format "utilization %.1f%% on the snapped core" \
-  [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
+log_step [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization (%.0f + %.0f) / %.0f = %.1f%%" \
+  $core_width $core_height $die_width $die_height $scan_area $macro_area [expr {$core_width * $core_height}] \
+  [expr {100 * $utilization}]]
+set planned [flow_env CORE_UTILIZATION]
+if {abs($utilization - $planned) > 0.04} {
+  error [format "flow: the netlist fills %.1f%% of the frozen core, more than 4 points from %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $planned}]]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

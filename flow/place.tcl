@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   # goes through the merge and back to the bank's write-data register in one
   # cycle, and from a fenced register at the far end of the strip that path
   # crossed the strip twice (-1.86 ns at placement).
-  if {[string match u_accum.* [$inst getName]]} {
+  if {[string match [flow_env FENCE_SKIP] [$inst getName]]} {
     continue
   }
   set members [read_registers $inst]
@@ -103,6 +103,57 @@ for {set round 0} {$round < 4} {incr round} {
   }
   remove_buffers {*}[lmap name $read_buffers { get_cells $name }]
 }
+
+# Put every tie cell at the pin it drives
+# The timing-driven placer and repair build the tie cells anew after the
+# fences are set, and the new ones belong to no fence. At 24 lanes 176 of
+# S0's 207 tie cells stood east of the macro, and their nets ran the length
+# of its channel (1,017 tracks of overflow at the channel's mouth). Each tie
+# cell now goes one row below a macro pin, or onto its register, and joins
+# its load's fence.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach other [[$term getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads $other
+        }
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set load_inst [$load getInst]
+  lassign [$load getAvgXY] found x y
+  if {!$found} {
+    set box [$load_inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+  }
+  if {[[$load_inst getMaster] isBlock]} {
+    set y [expr {[[$load_inst getBBox] yMin] - round(3.78 * $dbu)}]
+    set group [$block findGroup [$load_inst getName]_pins]
+  } else {
+    set group [$load_inst getGroup]
+  }
+  if {$group ne "NULL" && [$inst getGroup] ne $group} {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+log_step "$moved tie cells put at their loads"
 detailed_placement
 check_placement -verbose
 

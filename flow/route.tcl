@@ -6,6 +6,9 @@ source flow/post_cts.tcl
 source flow/clock_report.tcl
 
 # Route globally
+# The upper clock nets are held to the clock layers again in this session.
+source flow/clock_nets.tcl
+give_clock_rule $report_dir/route_upper_nets.txt 0
 source flow/route_layers.tcl
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
