@@ -80,10 +80,11 @@ def main():
         print(f"current density: reading {args.tech_lef}")
     except OSError as error:
         print(f"current density: FAILED: {error}", file=sys.stderr)
-        return 1
+        return 2
     failures = []
+    unjudged = []
     lines = [f"{'net':<5} {'layer':<10} {'pieces':>8} {'worst_mA':>10} {'worst_density':>14} {'limit':>8} {'unit':<8} "
-             f"{'at':<24} {'assumed':>8}"]
+             f"{'ratio':>6} {'size':>6} {'worst segment':<42} {'assumed':>8}"]
     for net in args.nets:
         table = Path(args.ir_dir) / f"{net}.current.csv"
         try:
@@ -92,10 +93,10 @@ def main():
                 rows = list(csv.DictReader(stream))
             wires, points, cuts = def_grid(args.def_path, net)
         except (OSError, ValueError, AttributeError) as error:
-            failures.append(f"{net}: cannot be read ({error})")
+            unjudged.append(f"{net}: cannot be read ({error})")
             continue
         if not rows or "Current" not in rows[0]:
-            failures.append(f"{net}: {table} holds no currents")
+            unjudged.append(f"{net}: {table} holds no currents")
             continue
         # bucket the wires so that each piece looks at its neighbourhood only
         buckets = defaultdict(list)
@@ -123,13 +124,13 @@ def main():
                     # pins inside the macros and cells: the minimum width, which reads the density high
                     width = layers[layer]["width"]
                     assumed[layer] += 1
-                density, unit = milliamps / width, "mA/um"
+                density, unit, size = milliamps / width, "mA/um", width
             else:
                 # a via between two adjacent layers: its cut count, or one cut where none is drawn in the DEF
                 low, high = sorted((layer0, layer1), key=order.index)
                 between = order[order.index(low) + 1:order.index(high)]
                 if len(between) != 1 or layers[between[0]]["kind"] != "CUT":
-                    failures.append(f"{net}: a piece from {layer0} to {layer1} is no single via")
+                    unjudged.append(f"{net}: a piece from {layer0} to {layer1} is no single via")
                     continue
                 layer = between[0]
                 name = points.get((round(x0, 3), round(y0, 3)))
@@ -137,30 +138,35 @@ def main():
                 if not count:
                     count = 1
                     assumed[layer] += 1
-                density, unit = milliamps / count, "mA/cut"
+                density, unit, size = milliamps / count, "mA/cut", count
             if layers.get(layer, {}).get("limit") is None:
-                failures.append(f"{net}: the technology LEF gives {layer} no DCCURRENTDENSITY")
+                unjudged.append(f"{net}: the technology LEF gives {layer} no DCCURRENTDENSITY")
                 continue
             counts[layer] += 1
             if layer not in worst or density > worst[layer][0]:
-                worst[layer] = (density, milliamps, unit, f"({x0:g}, {y0:g})")
+                segment = f"({x0:g}, {y0:g})" if (x0, y0) == (x1, y1) else f"({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
+                worst[layer] = (density, milliamps, unit, segment, size)
             if density > layers[layer]["limit"]:
                 failures.append(f"{net}: {density:.3f} {unit} on {layer} at ({x0:g}, {y0:g}), "
                                 f"limit {layers[layer]['limit']}")
         for layer in sorted(worst, key=order.index):
-            density, milliamps, unit, place = worst[layer]
+            density, milliamps, unit, segment, size = worst[layer]
             lines.append(f"{net:<5} {layer:<10} {counts.get(layer, 0):>8} {milliamps:>10.4f} {density:>14.4f} "
-                         f"{layers[layer]['limit']:>8} {unit:<8} {place:<24} {assumed[layer]:>8}")
+                         f"{layers[layer]['limit']:>8} {unit:<8} {density / layers[layer]['limit']:>6.3f} {size:>6g} "
+                         f"{segment:<42} {assumed[layer]:>8}")
         print(f"current density: {net}: {len(rows)} pieces, worst share of a limit "
               f"{max(density / layers[layer]['limit'] for layer, (density, *_) in worst.items()):.3f}")
+    lines.append("limit is the DCCURRENTDENSITY AVERAGE of the technology LEF, and ratio the worst density over it. "
+                 "size is the width in um or the cut count at which the worst segment was taken. Segment ends are in um.")
     lines.append("assumed: pieces without a DEF wire taken at the layer's minimum width, or vias taken as one cut")
-    lines += [f"FAILED: {failure}" for failure in failures]
+    lines += [f"FAILED: {failure}" for failure in unjudged + failures]
     Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"current density: report {args.report}")
-    if failures:
-        for failure in failures[:20]:
+    # exit 2 where an input could not be judged, 1 where a limit is missed
+    if unjudged or failures:
+        for failure in (unjudged + failures)[:20]:
             print(f"current density: FAILED: {failure}", file=sys.stderr)
-        return 1
+        return 2 if unjudged else 1
     print("current density: PASS")
     return 0
 
