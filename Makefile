@@ -48,7 +48,11 @@ SYNTH_DONT_USE := sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
 
 # Floorplan
 # The outline is frozen with the RTL (the specification's Floorplan section
-# derives it), so a later synthesis cannot move it.
+# derives it), so a later synthesis cannot move it. The core is 1.5:1 on the
+# site grid, and the die adds 42 sites at each side and 3 rows at top and
+# bottom for the nets that pass the macro columns on their outer side. A die
+# of exactly 1.5:1, with a wider core and margins, routed worse at the energy
+# memories (runs/lanes24_placement.rst).
 CORE_UTILIZATION := 0.52
 CORE_WIDTH := 2574.24
 CORE_HEIGHT := 1716.12
@@ -180,7 +184,7 @@ $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/groute.key | $(LOG_DIR)
 
 # Clock tree, routing and the final layout
 MACRO_LIBS_FAST = $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_fast_1p32V_m55C.lib))
-LAYOUT_SETTINGS = $(FLOW_SETTINGS) CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" EOL_DIR=$(EOL_DIR)
+LAYOUT_SETTINGS = $(FLOW_SETTINGS) PYTHON=$(PYTHON) CELL_LIB_FAST=$(CELL_LIB_FAST) MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" EOL_DIR=$(EOL_DIR)
 LAYOUT_COMMON = $(FLOW_COMMON) flow/scenes.tcl $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/6_groute.odb FORCE
@@ -207,7 +211,7 @@ $(BUILD_DIR)/4_shift.odb: $(BUILD_DIR)/shift.key | $(LOG_DIR)
 ROUTE_TIME_LIMIT := 3000
 
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/4_shift.odb FORCE
-	@$(STAMP) $@ --files flow/route.tcl flow/clock_nets.tcl $(PNR_HOOKS) flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ --files flow/route.tcl flow/clock_nets.tcl flow/check_clock_routing.py $(PNR_HOOKS) flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
 		$(LAYOUT_COMMON) $(BUILD_DIR)/4_shift.odb --values "$(LAYOUT_SETTINGS)" $(ROUTE_TIME_LIMIT)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
@@ -217,7 +221,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ --files flow/eco.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/clock_nets.tcl \
-		$(PNR_HOOKS) $(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb --values "$(LAYOUT_SETTINGS)"
+		flow/check_clock_routing.py $(PNR_HOOKS) $(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb --values "$(LAYOUT_SETTINGS)"
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.key | $(LOG_DIR)
 	@echo "flow: eco (log $(LOG_DIR)/5_eco.log)"
@@ -301,7 +305,10 @@ power-sources: $(BUILD_DIR)/final/srch.gds
 # Every stage from synthesis to GDS, the whole sign-off run, then the
 # project's own checks of the layout. The checks run even when sign-off
 # fails, and the target fails if either does.
+# The run renews runs/signoff.csv, so that the record check of the next run
+# compares with this layout.
 SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?= --record
 signoff: $(BUILD_DIR)/final/srch.gds power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -390,3 +397,4 @@ ci:
 	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks
 
 .PHONY: picture-place ci
+include flow/handoff.mk

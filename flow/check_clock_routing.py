@@ -38,17 +38,36 @@ def tech_widths(path):
     return widths
 
 
+def tech_spacings(path):
+    """Each routing layer's minimum spacing, from its SPACING lines and the first entry of its spacing table."""
+    text = open(path).read()
+    spacings = {}
+    for layer, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1", text, re.M | re.S):
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^\n]*\n\s*WIDTH\s+[\d.]+\s+([\d.]+)", body)
+        if table:
+            values.append(float(table.group(1)))
+        if values:
+            spacings[layer] = min(values)
+    return spacings
+
+
 def read_rules(text, units):
+    """Widths and spacings of each non-default rule, by layer; a spacing the rule does not give is None."""
     rules = {}
+    spacings = {}
     try:
         body = section(text, "NONDEFAULTRULES")
     except ValueError:
-        return rules
+        return rules, spacings
     for block in re.split(r"^\s*- ", body, flags=re.M)[1:]:
         name = block.split()[0]
-        rules[name] = {layer: int(width) / units
-                       for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", block)}
-    return rules
+        found = re.findall(r"\+ LAYER (\S+) WIDTH (\d+)(?: SPACING (\d+))?", block)
+        rules[name] = {layer: int(width) / units for layer, width, _ in found}
+        spacings[name] = {layer: int(spacing) / units if spacing else None for layer, _, spacing in found}
+    return rules, spacings
 
 
 def read_nets(text):
@@ -100,6 +119,7 @@ def main():
     parser.add_argument("--landing", type=float, default=0.5,
                         help="longest piece that counts as a via's landing, um")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--failing-nets", help="file that gets the names of the nets that break the rule")
     args = parser.parse_args()
 
     try:
@@ -115,11 +135,12 @@ def main():
                 places[("PIN", block.split()[0])] = (int(place.group(1)) / units, int(place.group(2)) / units)
         outputs = lef_outputs([args.cell_lef])
         minimum = tech_widths(args.tech_lef)
-        rules = read_rules(text, units)
+        minimum_spacing = tech_spacings(args.tech_lef)
+        rules, rule_spacings = read_rules(text, units)
         nets = read_nets(text)
     except (OSError, ValueError, AttributeError) as error:
         print(f"clock routing: FAILED: cannot read the inputs ({error})", file=sys.stderr)
-        return 1
+        return 2
     print(f"clock routing: {len(nets)} nets, {len(rules)} non-default rules")
 
     # walk the clock network from the ports
@@ -128,12 +149,13 @@ def main():
         for instance, pin in net["pins"]:
             by_pin[(instance, pin)] = name
     failures = []
+    unjudged = []
     upper = []
     queue = []
     for clock in args.clocks:
         found = [name for name, net in nets.items() if ("PIN", clock) in net["pins"]]
         if not found:
-            failures.append(f"no net reaches the port {clock}")
+            unjudged.append(f"no net reaches the port {clock}")
         queue += found
     seen = set()
     while queue:
@@ -155,19 +177,35 @@ def main():
         if not leaf:
             upper.append(name)
     if not upper:
-        failures.append("no clock net above the leaves")
+        unjudged.append("no clock net above the leaves")
 
     # hold every upper net to the rule
     rule = rules.get(args.rule)
+    spacing = rule_spacings.get(args.rule, {})
     if rule is None:
         failures.append(f"the DEF has no non-default rule {args.rule}")
         rule = {}
     for layer in CLOCK_LAYERS:
-        if layer in rule and rule[layer] < 2 * minimum[layer] - 1e-6:
+        if layer not in rule:
+            failures.append(f"{args.rule} gives {layer} no width")
+            continue
+        if rule[layer] < 2 * minimum[layer] - 1e-6:
             failures.append(f"{args.rule} is {rule[layer]} um wide on {layer}, under twice the minimum {minimum[layer]} um")
-    lines = [f"{'net':<40} {'rule':<10} " + " ".join(f"{layer + '_um':>10}" for layer in minimum)
-             + f" {'access_um':>10} {'width_um':>18}"]
+        if spacing.get(layer) is None or spacing[layer] < 2 * minimum_spacing.get(layer, 0.0) - 1e-6:
+            failures.append(f"{args.rule} spaces {layer} at {spacing.get(layer)} um, under twice the minimum "
+                            f"{minimum_spacing.get(layer)} um")
+    lines = [f"Clock nets above the leaf buffers of {', '.join(args.clocks)}, from {args.def_path}", ""]
+    for layer in CLOCK_LAYERS:
+        if layer in rule:
+            lines.append(f"Rule {args.rule} on {layer}: width {rule[layer]:g} um, spacing {spacing.get(layer)} um "
+                         f"(kit minimum {minimum[layer]:g} um and {minimum_spacing.get(layer)} um)")
+    lines.append("")
+    lines.append(f"{'net':<40} {'rule':<10} " + " ".join(f"{layer + '_um':>10}" for layer in minimum)
+                 + f" {'access_um':>10} {'width_um':>18} {'spacing_um':>10}")
     excepted_total = 0.0
+    totals = defaultdict(float)
+    access_only = []
+    failing = set()
     for name in upper:
         net = nets[name]
         lengths = defaultdict(float)
@@ -186,27 +224,53 @@ def main():
             if near_pins or length <= args.landing:
                 access += length
                 continue
-            failures.append(f"{name}: {length:.2f} um on {layer} at {width} um, outside the clock layers or rule")
+            failures.append(f"{name}: {length:.2f} um on {layer} at {width} um from ({ends[0][0]:.2f}, {ends[0][1]:.2f}), "
+                            "outside the clock layers or rule")
+            failing.add(name)
         if net["rule"] != args.rule:
             failures.append(f"{name}: carries rule {net['rule']}, not {args.rule}")
         if not net["wiring"]:
             failures.append(f"{name}: not routed")
         excepted_total += access
+        for layer, length in lengths.items():
+            totals[layer] += length
+        if net["wiring"] and not widths:
+            access_only.append(name)
+        spaced = sorted({spacing[layer] for layer in CLOCK_LAYERS if lengths[layer] > 0 and spacing.get(layer)})
         lines.append(f"{name:<40} {str(net['rule']):<10} " + " ".join(f"{lengths[layer]:>10.1f}" for layer in minimum)
-                     + f" {access:>10.2f} {','.join(f'{width:g}' for width in sorted(widths)):>18}")
+                     + f" {access:>10.2f} {','.join(f'{width:g}' for width in sorted(widths)):>18}"
+                     + f" {','.join(f'{value:g}' for value in spaced):>10}")
+    lines.append(f"{'total':<40} {'':<10} " + " ".join(f"{totals[layer]:>10.1f}" for layer in minimum)
+                 + f" {excepted_total:>10.2f}")
 
-    lines.append(f"{len(upper)} clock nets above the leaf buffers; excepted as pin access: wire below Metal4 or at "
-                 f"the default width whose both ends lie within {args.access} um of a pin of the net (cell origin or "
-                 f"port), every via with its landing pieces of at most {args.landing} um, {excepted_total:.1f} um in all")
-    lines += [f"FAILED: {failure}" for failure in failures]
+    # state the exceptions
+    upper_total = sum(totals[layer] for layer in CLOCK_LAYERS)
+    lines += ["", f"{len(upper)} clock nets above the leaf buffers, {sum(totals.values()):.1f} um of wire, "
+              f"{upper_total:.1f} um of it on {' and '.join(CLOCK_LAYERS)} under {args.rule}."]
+    lines.append(f"Wire below Metal4, or at the default width, is excepted as pin access where both its ends lie "
+                 f"within {args.access} um of a pin of the net (cell origin or port), as is every via with its "
+                 f"landing pieces of at most {args.landing} um. That is {excepted_total:.1f} um in all.")
+    if access_only:
+        lines.append(f"Nets short enough to lie wholly within pin access, with no wire on {' or '.join(CLOCK_LAYERS)} "
+                     f"({len(access_only)}): {', '.join(access_only)}.")
+    if failures:
+        lines.append(f"Exceptions to the rule, each of which fails the check ({len(failures)}):")
+    else:
+        lines.append("There is no other exception. All other wire runs on the clock layers under the rule.")
+    faults = unjudged + failures
+    lines += [f"FAILED: {fault}" for fault in faults]
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
+    if args.failing_nets:
+        with open(args.failing_nets, "w") as listing:
+            listing.write("".join(f"{name}\n" for name in sorted(failing)))
     print(f"clock routing: {len(upper)} nets above the leaves, report {args.report}")
-    if failures:
-        for failure in failures[:20]:
-            print(f"clock routing: FAILED: {failure}", file=sys.stderr)
-        print(f"clock routing: FAILED: {len(failures)} faults", file=sys.stderr)
-        return 1
+    if faults:
+        for fault in faults[:20]:
+            print(f"clock routing: FAILED: {fault}", file=sys.stderr)
+        print(f"clock routing: FAILED: {len(faults)} faults", file=sys.stderr)
+        # exit 2 where the clock network could not be judged, 1 where it breaks the rule
+        return 2 if unjudged else 1
     print("clock routing: PASS")
     return 0
 

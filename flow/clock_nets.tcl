@@ -125,7 +125,7 @@ proc remove_cfg_delay {} {
     }
     set output [$inst findITerm X]
     set below [$output getNet]
-    unset_dont_touch [get_cells [$inst getName]]
+    $inst setDoNotTouch 0
     set loads {}
     foreach term [$below getITerms] {
       if {[$term isInputSignal]} {
@@ -133,8 +133,12 @@ proc remove_cfg_delay {} {
       }
     }
     foreach term $loads {
+      set load [$term getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $term disconnect
       $term connect $root
+      $load setDoNotTouch $held
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $below
@@ -144,4 +148,42 @@ proc remove_cfg_delay {} {
     return 1
   }
   return 0
+}
+
+# Route again the upper clock nets that left their rule
+# Where the rule's double spacing does not fit, as in the die margin beside
+# a macro column, the router lays a piece at the default width. Such a net
+# loses its wire and is routed again, with the nets around it in place. The
+# clock-routing check of the final layout reads the same DEF.
+proc reroute_clock_exceptions {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set def $::report_dir/clock_check.def
+    write_def $def
+    file delete $::report_dir/clock_check_nets.txt
+    set status [catch {exec [flow_env PYTHON] flow/check_clock_routing.py --def $def --tech-lef [flow_env TECH_LEF] \
+      --cell-lef [flow_env SC_LEF] --report $::report_dir/clock_check.txt \
+      --failing-nets $::report_dir/clock_check_nets.txt} output options]
+    if {$status && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
+        && [lindex [dict get $options -errorcode] 2] != 1} {
+      error "flow: the clock-routing check could not judge the layout: $output"
+    }
+    set listing [open $::report_dir/clock_check_nets.txt]
+    set names [split [string trim [read $listing]] "\n"]
+    close $listing
+    if {![llength $names]} {
+      file delete $def
+      log_step "clock nets above the leaves all keep their rule"
+      return 0
+    }
+    foreach name $names {
+      odb::dbWire_destroy [[$::block findNet $name] getWire]
+    }
+    log_step "round $round: [llength $names] clock nets routed again: [join $names {, }]"
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
+  }
+  # Leave what is left to the clock-routing check of the final layout
+  log_step "clock nets still off their rule after $rounds rounds, listed in $::report_dir/clock_check.txt"
+  return [llength $names]
 }

@@ -22,8 +22,12 @@ proc count_violations {} {
 
 # Give each clock net over its slew limit a stronger driver
 # Repair leaves clock nets alone, and a few upper nets of routed run 4 came
-# out at 0.40 ns against 0.3 ns.
+# out at 0.40 ns against 0.3 ns. Clock pins must also stay within 150 ps at
+# the typical corner, which this slow-corner session sees as about 0.22 ns:
+# the leaf of H0's read registers in the first 24-lane layout reached
+# 159 ps there while it met 0.3 ns here.
 proc upsize_clock_drivers {} {
+  set_max_transition 0.22 -clock_path [all_clocks]
   set sizes {1 2 4 8 16}
   set file $::report_dir/eco_clock_slew.txt
   report_check_types -max_slew -violators > $file
@@ -52,7 +56,7 @@ proc upsize_clock_drivers {} {
   set changed 0
   foreach name [lsort -unique $drivers] {
     set inst [$::block findInst $name]
-    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
       continue
     }
     set index [lsearch $sizes $size]
@@ -84,7 +88,9 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
     || abs($insertion_before) > 0.05} {
   remove_fillers
   global_route -start_incremental
-  repair_design
+  # Sign-off's slow corner reads 12% more RC than this extraction, and left
+  # eight data pins of the first 24-lane layout at up to 0.67 ns.
+  repair_design -slew_margin 15
   upsize_clock_drivers
   set delays [balance_skew_groups 0.12 2 sg13g2_buf_1 1]
   log_step "$delays delay buffers put in front of early skew-group members"
@@ -100,6 +106,7 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
+  reroute_clock_exceptions 3
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   write_db $out_dir/5_eco.odb
