@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
 
 Plan review
 -----------
@@ -85,7 +85,7 @@ Plan review
    * - R12
      - The read register cannot share a clock leaf with its macro, and the margin assumed a non-scan setup time.
      - low
-     - One skew group per macro with its read registers, within 0.2 ns; the margin is about 0.7 ns.
+     - One skew group per macro with its read registers, within 0.2 ns; the margin is 0.86 ns.
      - routed timing of the 512-word read paths at the slow corner with aging
      - see Status
    * - R13
@@ -155,3 +155,115 @@ R8: at placement density 0.50 with a Metal2 reserve in the die margins, global r
 R9: met. Sign-off of routed run 5 finds every clock pin within 150 ps at the typical corner, in both modes; routed run 2 had 81 pins over, from clock leaves that joined read registers of several macro channels. The read registers are now fenced below their macros and the fences are released before the tree (runs/signoff_routed_run3.rst).
 
 R12: met on routed run 7. The 512-word read paths meet setup at sign-off of routed run 5 (worst setup slack of the design +0.117 ns). Every macro's skew group ends within 0.118 ns on routed run 7, after delays at the tree and in the ECO (runs/skew_groups.rst); on routed run 5, which had the tree's delays only, S1 spread 0.272 ns. Sign-off was not run again on routed run 7.
+
+Review of the 24-lane change
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - A gap descriptor queued after its anchor_time had gone by (queued at tmr_time 1,200 with win_start 1,000, anchor_time 1,100 and win_end 5,000) never latched its anchor, and the job held the array until the timer wrapped.
+     - high
+     - A queued gap job whose anchor_time has passed (tmr_time after anchor_time, within half a wrap) without its anchor latched is removed with status MISSED and never started. The interface states the order of the timer fields as the RTL checks it, and a descriptor that breaks it is BAD.
+     - gap, late-anchor job (gap descriptor after its anchor time ends MISSED)
+     - pass
+   * - L2
+     - The 300-cycle bound was stated for every gap job, but a job queued inside its window or behind another gap job waits longer, and PREEMPT_CYCLES had no stated start or limit.
+     - medium
+     - The bound is stated for a descriptor queued before win_start while no other gap job holds the array. PREEMPT_CYCLES counts from the window's opening or the queueing, whichever is later, and holds at 65,535. Software gives the second gap job of a set a window that opens after the first job's expected end.
+     - gap (PREEMPT_CYCLES read in range). The hold at 65,535 is not run.
+     - pass, 15 cycles
+   * - L3
+     - The procedure for all 32 SYNC-DL codes placed the second job in later subframes, but it takes the latest subframe tick at its own start and can end OVERRUN when that start is late.
+     - low
+     - The text gives the second job's anchor and the start limit, and tells software to repeat the job early in a subframe or to run the pair with a larger offset.
+     - tdscdma (a G = 24 job followed by G = 6 and G = 2 jobs)
+     - pass
+   * - L4
+     - A normal TD-SCDMA job started more than offset + 6,080 samples after the latest subframe tick always ends OVERRUN, which at offset 0 is 52.5% of the start phases.
+     - medium
+     - No RTL change. The interface gives the window of start phases in which a TD-SCDMA job can complete, and software starts such jobs early in the subframe or gives them an offset.
+     - tdscdma (every job starts inside the window)
+     - pass
+   * - L5
+     - The period gate, the batch gate and the overrun rule appeared in several wordings that disagreed with each other and with the RTL (N x Q in place of positions + Q, and no cap at 6,016).
+     - medium
+     - The interface gives each rule once, as the RTL checks it: C - B(k) >= min(positions + Q + 2L + 2, 6,016), C - F(b) > Q + 2L + 2, and OVERRUN for C - F(b) > 6,080. The specification refers to them.
+     - workload, searches and tdscdma (PASS_CYCLES of periods that run back to back), and errors (OVERRUN, the only run that reaches it)
+     - pass
+   * - L6
+     - The code unit was allowed 1,000 cycles to raise cg_ready, so SCR batches could take 1,256 cycles each and a long SCR job would fall behind capture.
+     - low
+     - No fault. A load with the group and phase of the last jump raises cg_ready in the next cycle, so SCR batches follow every 256 cycles. Only the first batch of a period waits for the jump, at most 438 cycles. The specification and interface give these figures.
+     - workload and searches (one-batch SCR periods), and a bench run outside the set of an SCR job over 768 positions
+     - pass, PASS_CYCLES 65,536 for 256 batches
+   * - L7
+     - A running gap job is not stopped at win_end, so a job larger than its window runs on past the gap.
+     - medium
+     - No RTL change. The interface states that a gap job runs to its end and gives its length, periods x (N x T + U) + 37 + E cycles, so that software sizes it to its window.
+     - none (documentation)
+     - no run
+   * - L8
+     - A step-1 pass takes 54,784 cycles (214 whole batches) against the requirements' 54,600 to 32,800.
+     - medium
+     - Deviation, which needs the customer's acceptance. The requirements' 54,600 is 5,120 x 256 / 24 rounded, which whole batches of 256 cycles cannot reach, and 25 lanes is not the accepted count nearest the planned size. No change.
+     - workload (FIGURE step1_cycles)
+     - 54,784
+   * - L9
+     - Jobs with G = 1 above a position limit were found to end OVERRUN always (PSC above 5,544 positions, SYNCDL above 5,928, MIDAMBLE above 5,808), by the earlier gate without its cap.
+     - low
+     - No fault in the RTL. With the period gate capped at 6,016, the first batch of a wider period starts inside the overrun limit, and the later batches wait at the batch gate. Every position count that fits the energy memory completes, and the search-types table gives each type's largest.
+     - bench runs outside the set of PSC, SYNCDL and MIDAMBLE jobs with G = 1 over 6,144 positions. The set has none, because the reference model's period profile applies the gate without its cap and expects OVERRUN.
+     - DONE for all three
+   * - L10
+     - The midamble batch length in cycles was not given, and PASS_CYCLES was not defined for a period that a preemption interrupted.
+     - low
+     - A midamble batch takes 133 cycles and a SYNC-DL batch 69 (the search-types table). PASS_CYCLES counts from the start of the latest batch that began a period, so after an interrupted period it includes the gap job and the wait for the new tick.
+     - tdscdma (PASS_CYCLES within its bounds), and bench runs outside the set of 256 SYNC-DL and 256 midamble batches
+     - pass, PASS_CYCLES 17,659 and 34,043
+   * - L11
+     - The gap anchor was defined in other words than the tick anchor, which left open which sample it counts.
+     - low
+     - The gap anchor is the number of the first sample that arrives in or after the cycle in which tmr_time first shows anchor_time, as for a tick.
+     - wrap (TD-SCDMA gap job anchored at anchor_time)
+     - pass
+   * - L12
+     - The specification described 32 code streams, a 6-bit bat_npos, about ten words of prefill and IR-drop figures measured at 32 lanes.
+     - low
+     - The code unit keeps 32 streams for the 32 SYNC-DL codes of the table, and synthesis removes streams 24 to 31, which the array never reads. bat_npos stays 6 bits inside the block. The prefill is seven words, the 28-sample window. The 32-lane IR-drop figures are marked as replaced by the 24-lane sign-off.
+     - none (documentation)
+     - no run
+   * - L13
+     - The die of 2,614.56 x 1,738.80 um has a ratio of 1.5037, not 1.5:1.
+     - medium
+     - The core is 1.5:1 and the die keeps its margins. A die of exactly 1.5:1 (2,630.88 x 1,753.92 um) routed with setup -3.5 ns and slews of 3.1 ns at E2 after the ECO, against +0.39 ns on the kept outline, so the ratio of the die is left as a deviation for the customer.
+     - floorplan check (die held to 2,614.56 x 1,738.80 um); the run record of the 24-lane placement
+     - met for the core; the die's ratio stays open
+   * - L14
+     - The timing plan left about 0.7 ns on the 512-word read path, but 8.68 - 7.26 - 0.26 - 0.30 is 0.86 ns.
+     - low
+     - The arithmetic is corrected to 0.86 ns. No term was missing.
+     - none (documentation)
+     - no run
+   * - L15
+     - The 400 cells between the flat count (55,085) and the units' sum (54,685) were attributed without a count, and the units' 11,080 registers exceed the flat netlist's 11,044.
+     - low
+     - The 400 cells are given as the difference of the two counts. Each unit synthesized alone keeps registers that the flat netlist shares or removes at unit borders, and the difference is not measured further.
+     - unit synthesis (make unit-cells) and the flat netlist
+     - 55,085 and 54,685 cells
+   * - L16
+     - The specification gives no commit for the RTL freeze at 24 lanes.
+     - low
+     - The commit is entered when the RTL is frozen at 24 lanes.
+     - none
+     - open
+
+The bench runs in this table were made on the 24-lane RTL with the testbench that make bench builds. All ten runs that the bench target runs pass, with step1_cycles 54,784 and preempt_cycles of 15 (gap), 6 (errors) and 33 (wrap). The runs outside the set used cases generated with the reference model's batch profiles only, because its other profiles expect other statuses there. They draw up to 1,000 cycles of code setup before every SCR batch (L6), or apply the period gate without its cap (L9). The sign-off command's bench, coverage and mutant checks are not among these results.

@@ -243,7 +243,7 @@ A descriptor is four beats on job_data, beat 0 first, with job_last high on beat
 
 Bits not listed must be 0 and are ignored. Beat 2 is ignored for a normal job. Beat 3 is reserved.
 
-A descriptor is BAD when the type is not 0 to 4, positions is 0, periods is 0, offset or region is above 6,143, the region does not fit (region + positions x G > 6,144), phase is above 38,399, or the code set does not fit the type:
+A descriptor is BAD when the type is not 0 to 4, positions is 0, periods is 0, offset or region is above 6,143, the region does not fit (region + positions x G > 6,144), phase is above 38,399, or the code set does not fit the type. A gap descriptor is also BAD when win_start, win_end or anchor_time is above 1,036,799, or when its timer fields break the order given below the table.
 
 .. list-table:: Search types
    :header-rows: 1
@@ -251,47 +251,73 @@ A descriptor is BAD when the type is not 0 to 4, positions is 0, periods is 0, o
    * - type
      - system
      - G (codes at one position)
+     - positions per batch Q
      - batch length L (chips)
+     - batch cycles T
      - anchor
      - period P (samples)
+     - positions at most (region 0)
      - further rule
    * - PSC
      - WCDMA
      - 1
+     - 24
+     - 256
      - 256
      - slot tick
      - 5,120
+     - 6,144
      -
    * - SSC
      - WCDMA
      - 16
+     - 1
+     - 256
      - 256
      - slot tick
      - 5,120
+     - 1
      - positions must be 1
    * - SCR
      - WCDMA
      - 8
+     - 3
+     - 256
      - 256
      - slot tick
      - 5,120
+     - 768
      -
    * - SYNCDL
      - TD-SCDMA
-     - codes, dividing LANES
+     - codes: 1, 2, 3, 4, 6, 8, 12 or 24
+     - 24 / G
      - 64
+     - 69
      - subframe tick
      - 12,800
+     - 6,144 / G
      - code_first + G at most 32
    * - MIDAMBLE
      - TD-SCDMA
-     - codes, dividing LANES
+     - codes: 1, 2, 3, 4, 6, 8 or 12
+     - 24 / G
      - 128
+     - 133
      - subframe tick
      - 12,800
+     - 6,144 / G
      - code_first + G at most 16
 
-For PSC, SSC and SCR the codes field is ignored. For a gap job, win_start, win_end and anchor_time must lie within half a timer wrap of each other, in that order, with anchor_time before win_end.
+The array has 24 lanes (LANES, read from CONFIG). A batch evaluates Q = LANES div G positions, each on G adjacent lanes. A TD-SCDMA code set must divide the lanes evenly, so its size G is a divisor of 24 that fits the type's codes. An SSC batch evaluates its one position on 16 lanes and leaves the other 8 masked.
+
+Batches of a period follow each other every T cycles. A SYNC-DL or midamble batch takes five cycles more than its chips, in which the code table is free for one waiting TABLE access and the code unit fetches the next batch's first word. The first SCR batch of each period also waits up to 438 cycles before its first chip, while the code unit moves its scrambling-code generators to the period's phase. The later batches of the period use the same phase and need no such wait. The largest position count is set by the fit rule alone. A period wider than the ring also runs (see Start and periods).
+
+For PSC, SSC and SCR the codes field is ignored. For a gap job, win_end must lie after win_start, and anchor_time before win_end, each by less than half a timer wrap:
+
+  0 < (win_end - win_start) mod 1,036,800 < 518,400 and 0 < (win_end - anchor_time) mod 1,036,800 < 518,400
+
+The anchor_time may lie before win_start. A descriptor that breaks either condition is BAD.
 
 Searches
 --------
@@ -337,6 +363,17 @@ An SSC job clears its 960 hypotheses H(g, t), g = 0 to 63 and t = 0 to 14, when 
 
 where a(g, j) is the SSC allocation of group g in frame slot j: bits [4 x (e mod 8) + 3 : 4 x (e mod 8)] of code-table word e div 8, with e = 15 x g + j. Hypothesis t states that the cell's frame slot is (s + t) mod 15 when the modem's slot number is s. The hypothesis index is 15 x g + t.
 
+Whole TD-SCDMA code sets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One job holds at most 24 SYNC-DL codes or 12 midambles, so you search a whole set as several jobs that differ in code_first and G. Every legal set fills all 24 lanes, so the split hardly changes the number of batches. The jobs run one after the other, each over its own periods, so a split into fewer jobs finishes sooner.
+
+To search all 32 SYNC-DL codes, you queue two SYNCDL jobs with the same offset, positions, periods and shift: job 1 with code_first 0 and G = 24, and job 2 with code_first 24 and G = 8. Per period they run positions + ceil(positions / 3) batches. Each job needs its own fit (region + positions x G at most 6,144), so job 1 allows at most 256 positions. Job 2 starts when job 1 has written its report, and takes the latest subframe tick at its own start as its anchor. Equal offsets therefore give the same positions relative to each job's own subframe. Job 2 ends OVERRUN when it starts too late in that subframe, by the start limit of TD-SCDMA jobs (see Start and periods). You then queue it again to start early in a subframe, or run the pair with a larger offset. Each report carries the 16 largest energies of its own job, and the 16 largest of all 32 codes are among the two reports' 32 entries. An entry's position is index div G and its code is code_first + index mod G, with the G and code_first of its job.
+
+The code table holds 16 basic midambles at a time (words 184 to 247), and a set of 16 takes two MIDAMBLE jobs, for example code_first 0 and 8 with G = 8. To search all 128 basic midambles, you load them as eight sets of 16 and run both jobs for each set, 16 jobs in all. Write the next set only after both jobs of the current set have reported, because a job reads the table in every batch and would otherwise see two sets. Once the SYNC-DL search has found code n, only the four basic midambles 4n to 4n + 3 of its code group need a search, and they fit one job with G = 4.
+
+When the two jobs of a set run as gap jobs in one gap, give the second a window that opens after the first job's expected end (see Preemption and resume for a gap job's length). A window that opens while the first job runs makes the second wait beyond the 300-cycle bound.
+
 Scheduling
 ----------
 
@@ -354,29 +391,59 @@ When the array is free, the scheduler starts, in this order of priority:
 2. the saved (preempted) job,
 3. the job at the head of the normal queue.
 
-A gap job whose window closes before it starts is removed with status MISSED. A gap job is never preempted. A second gap window that opens while a gap job runs waits for it.
+A gap job whose window closes before it starts is removed with status MISSED. A queued gap job whose anchor_time has passed (tmr_time after anchor_time, within half a wrap) while its anchor is not latched is removed with status MISSED in the same way and is never started. This happens to a descriptor queued after tmr_time first shows its anchor_time. A gap job is never preempted. A second gap window that opens while a gap job runs waits for it.
 
 Start and periods
 ~~~~~~~~~~~~~~~~~
 
 When a job starts, its region is compared with the region of the saved job, if there is one. Overlapping regions, or two SSC jobs (which share the hypotheses), end the starting job with status OVERLAP.
 
-A normal job's anchor A is the latest tick of its kind at its start. A gap job's anchor A is the sample counter latched when tmr_time shows anchor_time while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
+A normal job's anchor A is the latest tick of its kind at its start. A gap job's anchor A is the number of the first sample that arrives in or after the cycle in which tmr_time first shows anchor_time. It is latched only while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
 
-A period's first batch starts only when every sample that the period reads is captured, that is when the number of captured samples is above B(k) + N x LANES / G + 2 x L + 2, where N is the period's number of batches. The batches of the period then run back to back without waiting for capture, so a step-1 pass over 5,120 positions with 32 lanes takes 160 batches and 40,960 cycles from the start of its first batch to the end of its last. Each period runs ceil(positions / (LANES / G)) batches. Batch b evaluates positions b x LANES / G to b x LANES / G + LANES / G - 1, lanes beyond the last position are masked. A batch starts only when every sample that it reads is captured, so no job reads ahead of capture. A batch whose first sample is no longer in the ring when it starts (its number is below the newest captured sample minus 6,080) ends the job with status OVERRUN.
+Each period runs N = ceil(positions / Q) batches, and batch b evaluates positions b x Q to b x Q + Q - 1, starting at sample F(b) = B(k) + b x Q. Lanes beyond the last position are masked. Three rules tie the batches to capture. In them C is the number of captured samples (every sample below C is in the ring), and each difference is taken modulo 12,582,912. A difference of half that or more means that the sample lies ahead of capture, and the batch waits.
 
-After the last period (and, for SSC, its group update) the job enters its readout: it streams its energies (SSC: its 960 hypotheses) in ascending address order through the peak sorter, one a cycle, and writes its report.
+.. list-table:: Capture rules
+   :header-rows: 1
+
+   * - Rule
+     - Condition
+     - Effect
+   * - period gate
+     - C - B(k) >= min(positions + Q + 2 x L + 2, 6,016)
+     - the first batch of a period, and the first batch after a resume, waits until it holds
+   * - batch gate
+     - C - F(b) > Q + 2 x L + 2
+     - every batch waits until it holds, so no batch reads ahead of capture
+   * - overrun
+     - C - F(b) > 6,080 when the array checks the batch, before its start
+     - the job ends with status OVERRUN
+
+Below the cap of 6,016, the period gate holds back the first batch until the whole period is captured, so the batches then run back to back. A step-1 pass (PSC over 5,120 positions) thus takes ceil(5,120 / 24) = 214 batches and 214 x 256 = 54,784 cycles from the start of its first batch to the end of its last. A wider period starts at the cap, inside the overrun limit, and its later batches wait at the batch gate when they catch up with capture.
+
+A TD-SCDMA job's latest subframe tick can lie up to 12,800 samples back, so a job that starts late in the subframe finds its first sample beyond the overrun limit. A normal TD-SCDMA job therefore completes only when it starts within offset + 6,080 samples after its anchor. At offset 0 that is the first 47.5% of the subframe (about 2.4 ms), and a job started later always ends OVERRUN. Start TD-SCDMA jobs early in the subframe, or give them an offset, which widens this window by the offset and moves the positions with it. A WCDMA job starts within 5,120 samples of its slot tick, so the rule does not limit it.
+
+The lanes hand their energies to memory one a cycle, so a batch's energies are in memory at most 37 cycles after its last chip. After the last period (and, for SSC, its group update) the job enters its readout: it streams its energies (SSC: its 960 hypotheses) in ascending address order through the peak sorter, one a cycle, and writes its report.
 
 Preemption and resume
 ~~~~~~~~~~~~~~~~~~~~~
 
-When a gap window opens while a normal job runs, the scheduler aborts that job's batch in flight, lets the previous batch's energies reach memory, saves the job and starts the gap job. From the cycle in which tmr_time first shows win_start to the cycle in which the gap job owns the array takes at most 300 cycles. PREEMPT_CYCLES holds the latest such interval. A gap job that starts with no job running counts the same interval.
+When a gap window opens while a normal job runs, the scheduler aborts that job's batch in flight, lets the previous batch's energies reach memory, saves the job and starts the gap job. For a gap descriptor queued before win_start while no other gap job holds the array, the gap job owns the array at most 300 cycles after the cycle in which tmr_time first shows win_start.
 
 * A batch that was aborted is redone after the resume. Batches of the same period that ended before the gap keep their energies.
 * A readout that was aborted restarts from its beginning after the resume.
 * A group update that was in progress stops at the end of a group and continues after the resume.
 
 When the gap job has written its report, the saved job resumes. A job that was in its batches waits for the first tick of its kind after the resume, takes that tick as its new anchor (its base becomes the tick's anchor + offset and its slot number the tick's) and continues with the aborted batch. A job that was in its group update finishes the update, and its next period takes the first tick of its kind after the resume as its anchor in the same way. A job that was in its readout restarts the readout at once. Later periods follow every P samples from the new base.
+
+PREEMPT_CYCLES holds the wait of the latest gap job to start, up to the cycle in which it owns the array, also when it starts with no job running. The count starts in the cycle in which tmr_time first shows win_start or in which the job is queued, whichever comes later, so for a descriptor queued inside its window it starts at about the descriptor's job_last. A gap job whose window opens while another gap job runs waits for that job to end, and the wait is counted. The register holds at 65,535 when the wait is longer.
+
+A gap job is not stopped at win_end, and it always runs to its end. You size it to its window. With every period's samples captured when the period is due, the job takes about
+
+  periods x (N x T + U) + 37 + E cycles
+
+where N and T are the batches of a period and their cycles, U is the per-period extra (up to 438 for SCR, about 1,600 for the SSC group update, 0 otherwise), 37 cycles drain the last batch and E cycles stream the readout (positions x G energies, or 960 hypotheses for SSC). Each later period also waits at its period gate, which comes P samples after the previous period's.
+
+PASS_CYCLES of a period that ran without preemption is (N - 1) x T + L. After a period that a gap job interrupted, the count runs from the first batch of the gap job's last period, or from the resumed period's first batch when the aborted batch was that one. It then includes the gap job and the wait for the new tick, and does not measure the period.
 
 Reports
 -------
@@ -457,8 +524,8 @@ Registers are 32 bits wide at word addresses. All of them are in the core domain
    * - 0x004
      - CONFIG
      - RO
-     - LANES
-     - [7:0] LANES, [11:8] normal queue depth 4, [15:12] gap queue depth 2
+     - 0x00002418
+     - [7:0] lane count (24), [11:8] normal queue depth 4, [15:12] gap queue depth 2
    * - 0x008
      - CTRL
      - RW
@@ -483,12 +550,12 @@ Registers are 32 bits wide at word addresses. All of them are in the core domain
      - PASS_CYCLES
      - RO
      - 0
-     - [23:0] array cycles of the latest completed period, from the start of its first batch to the end of its last batch
+     - [23:0] array cycles from the start of the latest batch that began a period, of any job, to the end of the latest period's last batch, holding at 16,777,215
    * - 0x01C
      - PREEMPT_CYCLES
      - RO
      - 0
-     - [15:0] cycles of the latest preemption, from the cycle in which tmr_time first shows win_start to the cycle in which the gap job owns the array
+     - [15:0] wait of the latest gap job to start, holding at 65,535 (see Preemption and resume)
    * - 0x400 to 0x7FC
      - TABLE
      - RW
@@ -516,7 +583,7 @@ Code table
    * - 248 to 255
      - free for software
 
-A batch that reads the code table (SYNCDL, MIDAMBLE) leaves the table free for at least one cycle after its last read, in which one waiting TABLE access is performed, so such a batch takes a few cycles more than its length (69 cycles for 64 chips). A TABLE access therefore waits at most one such batch, and a batch sees either the old or the new word for its whole length. When no such batch runs, the access is performed at once, between the group decoder's table reads.
+A batch that reads the code table (SYNCDL, MIDAMBLE) leaves the table free for at least one cycle after its last read, in which one waiting TABLE access is performed. This is part of the batch cycles T in Search types. A TABLE access therefore waits at most one such batch, and a batch sees either the old or the new word for its whole length. When no such batch runs, the access is performed at once, between the group decoder's table reads.
 
 Where requests meet
 -------------------
@@ -536,6 +603,8 @@ Where requests meet
      - update stops at the end of a group and continues after the resume
    * - gap window opens while a gap job runs
      - the second gap job starts when the first has written its report, or ends MISSED if its window has closed
+   * - gap descriptor queued after tmr_time has shown its anchor_time
+     - the job ends MISSED without starting
    * - descriptor for a full queue
      - rejected with QUEUE_FULL; job_ready is not held low
    * - rejection when the measurement queue has no room

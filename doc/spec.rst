@@ -1,12 +1,12 @@
 Cell searcher specification
 ===========================
 
-The searcher ``srch`` finds WCDMA cells by primary synchronisation, secondary synchronisation and scrambling-code search, and TD-SCDMA cells by SYNC-DL and basic-midamble search, in one time-shared array of correlators. It also measures the other system inside compressed-mode gaps. It is one flat block on IHP SG13G2 at 115.2 MHz with ten single-port SRAMs. What you see at the ports and registers is given in the interface description (Interface); this document gives the units, their interfaces, the sizes and margins, the clocking and the floorplan.
+The searcher ``srch`` finds WCDMA cells by primary synchronisation, secondary synchronisation and scrambling-code search, and TD-SCDMA cells by SYNC-DL and basic-midamble search, in one time-shared array of 24 correlator lanes. It also measures the other system inside compressed-mode gaps. It is one flat block on IHP SG13G2 at 115.2 MHz with ten single-port SRAMs. What you see at the ports and registers is given in the interface description (Interface); this document gives the units, their interfaces, the sizes and margins, the clocking and the floorplan.
 
 Data flow
 ---------
 
-Samples enter the capture unit, which packs four of them into a 64-bit word and writes a ring of 1,536 words in three 512x64 SRAMs (S0 to S2). The array reads the ring one word every other cycle into a window shift register of LANES + 2 samples, which moves two samples (one chip) per cycle. Lane k takes window tap floor(k / G) and code stream k mod G from the code unit, so the LANES / G lane groups sit at adjacent half-chip positions. At the end of a batch every lane's I and Q move to a hold register, and the energy unit drains the holds, one lane a cycle, into the accumulator, which performs read-modify-write on the energy memories E0 to E2 (6,144 energies of 16 bits, four a word). The next batch fills a shadow window in the free ring cycles, so batches run back to back.
+Samples enter the capture unit, which packs four of them into a 64-bit word and writes a ring of 1,536 words in three 512x64 SRAMs (S0 to S2). The array reads the ring one word every other cycle into a window shift register of 28 samples (the 24 taps and one word more), which moves two samples (one chip) per cycle. Lane k takes window tap floor(k / G) and code stream k mod G from the code unit, so a batch evaluates Q = LANES div G adjacent half-chip positions, each on G lanes. For SSC (G = 16) that is one position, and the other 8 lanes are masked. At the end of a batch every lane's I and Q move to a hold register, and the energy unit drains the holds, one lane a cycle, into the accumulator, which performs read-modify-write on the energy memories E0 to E2 (6,144 energies of 16 bits, four a word). The next batch fills a shadow window in the free ring cycles, so batches run back to back.
 
 After a job's last period the scheduler streams its energies (or the group decoder's hypotheses) into the peak sorter, one a cycle, and the report unit writes the header and the sorted list into the measurement queue Q0, from which the report port drains it.
 
@@ -126,7 +126,7 @@ Capture gives reads priority and writes a buffered word in a cycle without a rea
 Code unit
 ~~~~~~~~~
 
-The code unit produces, for the array, one chip of each of up to 32 code streams per step. Code stream m drives bits 2m (cr) and 2m + 1 (ci) of cg_chips, with 0 for +1 and 1 for -1.
+The code unit produces, for the array, one chip of each of up to 32 code streams per step. The array uses the first G streams, at most 24. The unit keeps 32 streams because the code table holds 32 SYNC-DL codes, and synthesis removes streams 24 to 31, which the array never reads. Code stream m drives bits 2m (cr) and 2m + 1 (ci) of cg_chips, with 0 for +1 and 1 for -1.
 
 .. list-table:: srch_code
    :header-rows: 1
@@ -176,7 +176,7 @@ The code unit produces, for the array, one chip of each of up to 32 code streams
      - 1, 32
      - pulse when the access is performed, with its read data
 
-cg_step may be high in every cycle of a batch. For SYNCDL and MIDAMBLE the unit reads the table ahead of the array. The array leaves at least one cycle without cg_step and without cg_load after every batch of these types, and the unit performs one waiting TABLE access in such a cycle. A TABLE access has priority over tbl_req. The unit may take up to 1,000 cycles after cg_load to raise cg_ready (the scrambling-code generators jump to the batch's phase).
+cg_step may be high in every cycle of a batch. For SYNCDL and MIDAMBLE the unit reads the table ahead of the array. The array leaves at least one cycle without cg_step and without cg_load after every batch of these types, and the unit performs one waiting TABLE access in such a cycle. A TABLE access has priority over tbl_req. For PSC and SSC, cg_ready rises in the cycle after cg_load, and for SYNCDL and MIDAMBLE four cycles after it, when the first table word has arrived. For SCR the unit keeps the group and phase of its last jump. A load with the same group and phase raises cg_ready in the next cycle, so the batches of an SCR period follow back to back. A new phase makes both scrambling-code generators jump, which takes (d div 256) + (d mod 256) cycles for a jump distance d (phase + 128 x group for the x generator, phase for y). cg_ready rises three cycles after the longer jump ends, at most 438 cycles after cg_load.
 
 Array, energy and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +205,7 @@ The scheduler hands the array one batch at a time. The array takes the next comm
    * - bat_npos
      - in
      - 6
-     - valid positions in this batch, 1 to LANES / G
+     - valid positions in this batch, 1 to Q
    * - bat_eaddr
      - in
      - 13
@@ -235,7 +235,9 @@ The scheduler hands the array one batch at a time. The array takes the next comm
      - 1
      - no batch accepted, no energy on its way to memory
 
-Batches end in the order in which they were accepted. After abort the scheduler waits for idle. A batch is dropped by abort, or ends with bat_done or bat_overrun, never two of these. The array checks the samples itself against captured: a batch starts when captured is above bat_first + LANES / G + 2 x L + 2, modulo SMP_MOD (so even masked lanes read captured samples), and overruns when bat_first is below captured - 6,080.
+Batches end in the order in which they were accepted. After abort the scheduler waits for idle. A batch is dropped by abort, or ends with bat_done or bat_overrun, never two of these. The array checks each batch itself against captured, by the batch gate and the overrun rule of the interface description (Interface, Start and periods), with bat_first as the batch's first sample. Masked lanes are counted, so even they read captured samples. The scheduler holds a period's first batch back by the period gate of the same section.
+
+The 24 lanes form six groups of four, each with its own clock gate and its own register copy of the lane controls.
 
 srch_energy and srch_accum sit between the lanes and the energy memories and are internal to the datapath. Each energy memory has its own merge (the saturating add of the read word and the new energies) and its own gated write-data register, so that the read-modify-write of one bank needs no wire to the others. srch_accum also streams a region of energies for the scheduler:
 
@@ -388,13 +390,16 @@ Sizes and rates
      - 6,144 samples, 1,536 words of 64 bits in three 512x64 SRAMs
    * - ring read rate
      - two samples a cycle into the window, four samples a word
-     - one read every other cycle, plus about ten words of prefill per batch
+     - one read every other cycle, plus seven words (the 28-sample window) of prefill per batch
    * - capture write rate
      - one sample per 15 cycles (WCDMA), four samples a word
      - one write per 60 cycles
    * - step-1 pass
-     - ceil(5,120 / 32) = 160 batches of 256 cycles, back to back
-     - 40,960 of a slot's 76,800 cycles
+     - ceil(5,120 / 24) = 214 batches of 256 cycles, back to back
+     - 54,784 of a slot's 76,800 cycles
+   * - energy drain
+     - npos x G holds, one a cycle, plus 12 or 13 cycles of pipeline from the last chip to bat_done
+     - at most 24 + 13 = 37 cycles after a batch's last chip, less than the shortest batch of 64 chips
    * - lane accumulator
      - 256 chips x (128 + 128) for a full-scale sample and cr = ci
      - 65,536, so 18 bits signed for I and for Q
@@ -414,8 +419,59 @@ Sizes and rates
      - a report is a header and up to 16 entries
      - 256 words, 15 full reports
    * - preemption
-     - abort the batch, let the previous batch's energies drain (about 45 cycles), save, start
-     - at most 300 cycles; the bench measures 6 to 50
+     - abort the batch, let the previous batch's energies drain (at most 37 cycles), save, start
+     - at most 300 cycles
+
+The requirements' 54,600 cycles for a step-1 pass at 24 lanes is 5,120 x 256 / 24 rounded, which whole batches cannot reach. A batch always runs its 256 chips, so the bound is 214 whole batches, 54,784 cycles. This is a deviation from the requirements and needs the customer's acceptance.
+
+Synthesized size
+----------------
+
+The block has 24 lanes. The requirements accept 24 to 40, and after trial synthesis 24 is the count nearest the planned size. The flat netlist at 24 lanes has 55,085 cells, the ten macros among them, and 11,044 registers. Its standard cells cover 948,011 um2 as synthesized and 1,108,317 um2 with every register swapped for its scan flop, and the macros cover 1,184,983 um2. The requirements' 31,000 cells was an estimate, and these figures replace it as the planned size. The netlist must stay within the sign-off ceiling of 62,000 cells.
+
+The units below were each synthesized alone at 8.68 ns (make unit-cells), and each count takes a macro as one cell.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - sample capture
+     - 1,895
+     - 757
+   * - code unit
+     - 2,974
+     - 457
+   * - correlator array with lanes
+     - 22,285
+     - 3,963
+   * - energy
+     - 622
+     - 140
+   * - accumulation
+     - 2,968
+     - 808
+   * - group decoder
+     - 3,535
+     - 741
+   * - peak sorter
+     - 4,323
+     - 608
+   * - reports
+     - 2,145
+     - 535
+   * - scheduler
+     - 13,155
+     - 2,892
+   * - configuration
+     - 783
+     - 179
+   * - sum
+     - 54,685
+     - 11,080
+
+The flat netlist has 400 cells more than the units' sum. That is the difference of the two counts and holds the top-level glue and the reset synchronizers. The units' registers add up to 11,080, which is more than the flat netlist's 11,044, because each unit synthesized alone keeps registers that the flat netlist shares or removes at the unit borders. The difference is not measured further.
 
 Clocking and timing plan
 ------------------------
@@ -440,7 +496,7 @@ clk_core (8.68 ns) and clk_cfg (17.36 ns) enter on their own ports. Both are cre
    * - transitions
      - 0.6 ns on data, 0.3 ns on clock nets in the constraints, clock tree built to 0.2 ns at the slow corner
 
-The 512-word read sets the period. The macro's access time at the slow corner is 6.46 to 6.52 ns at the expected loads and slews, 7.19 to 7.26 ns with the 1.113 derate. With 0.26 ns of uncertainty and about 0.3 ns of setup for the scan flop that captures the data, about 0.7 ns remain for the wire, OCV on the unshared clock branches and skew. Every macro's data output therefore goes straight into a register next to its pins, and each macro's clock pin and its read registers form one skew group held within 0.2 ns. The window's tap broadcast, the code streams and the lane controls cross the array through one register stage per lane group.
+The 512-word read sets the period. The macro's access time at the slow corner is 6.46 to 6.52 ns at the expected loads and slews, 7.19 to 7.26 ns with the 1.113 derate. With 0.26 ns of uncertainty and about 0.3 ns of setup for the scan flop that captures the data, 8.68 - 7.26 - 0.26 - 0.30 = 0.86 ns remain for the wire, OCV on the unshared clock branches and skew. Every macro's data output therefore goes straight into a register next to its pins, and each macro's clock pin and its read registers form one skew group held within 0.2 ns. The window's tap broadcast, the code streams and the lane controls cross the array through one register stage per lane group.
 
 The macro inputs' hold time at the slow corner is 0.85 to 1.01 ns, so about 800 driven macro pins need hold padding of about two delay cells each. The cell budget carries them.
 
@@ -459,7 +515,7 @@ Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on sca
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros, and fixed at RTL freeze. The RTL is frozen at commit 1deb7b6. Its netlist has 60,250 cells and 12,082 flops (the same as at commit 2cd0102, whose register arrays that commit only redeclared), and gave the outline of routed runs 3 to 5:
+The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros. The RTL is frozen again at 24 lanes, at commit (to be filled), and its netlist (see Synthesized size) gives this outline:
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -467,23 +523,27 @@ The outline is a 1.5:1 rectangle with every port on the long south edge, sized f
    * - Quantity
      - Value
    * - standard cells, every flop at its scan twin's area
-     - 1,214,643 um2
+     - 1,108,317 um2
    * - ten macros
      - 1,184,983 um2
    * - core at 52%
-     - (1,214,643 + 1,184,983) / 0.52 = 4,614,666 um2
+     - (1,108,317 + 1,184,983) / 0.52 = 4,410,192 um2
    * - core height
-     - sqrt(4,614,666 / 1.5) = 1,753.98 um, rounded up to 465 rows of 3.78 um = 1,757.70 um
+     - sqrt(4,410,192 / 1.5) = 1,714.68 um, rounded up to 454 rows of 3.78 um = 1,716.12 um
    * - core width
-     - 1.5 x 1,757.70 = 2,636.55 um, rounded up to 5,493 sites of 0.48 um = 2,636.64 um
+     - 1.5 x 1,716.12 = 2,574.18 um, rounded up to 5,363 sites of 0.48 um = 2,574.24 um
    * - core area
-     - 4,634,422 um2, 51.8% used at the floorplan
+     - 2,574.24 x 1,716.12 = 4,417,705 um2, (1,108,317 + 1,184,983) / 4,417,705 = 51.9% used at the floorplan
    * - die
-     - 2,636.64 + 2 x 20.16 = 2,676.96 um by 1,757.70 + 2 x 11.34 = 1,780.38 um, 4,766,006 um2
+     - 2,574.24 + 2 x 20.16 (42 sites) = 2,614.56 um by 1,716.12 + 2 x 11.34 (3 rows) = 1,738.80 um, 4,546,197 um2
+
+The outline was derived from the first 24-lane netlist. The review of the 24-lane change then added the late-anchor rule to the scheduler (55,421 cells and 11,088 registers at the freeze), whose netlist fills (1,113,956 + 1,184,983) / 4,417,705 = 52.0% of the same core.
+
+The core is 1.5:1 on the site grid. The margins make the die 1.5037:1. A die of exactly 1.5:1 (2,630.88 x 1,753.92 um, with a core of 2,581.92 um and margins of 51 sites and 5 rows) was taken through the whole flow once, and it routed far worse at the energy memories, so the outline above was kept (the run record of the 24-lane placement). The floorplan settings hold the core and die sizes as fixed figures, so a later synthesis cannot move the outline. The floorplan stage only measures the utilization, and stops when it lies more than 4 points from 52%. The sign-off holds the die area to 4,546,197 um2.
 
 The side margins carry the vertical nets that pass the macro columns on their outer side. A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 
-Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 and the hypothesis memories H0, H1 stand in a column against the west core edge, from the north edge down, 1,212 um tall with their channels. The energy memories E0, E1, E2 and the queue Q0 stand in a column against the east edge, 1,013 um tall. The code table C0 stands at the north edge in the middle, next to the lanes that read it. A channel of 80 um lies below every macro for its pins and interface registers, and no channel drains through a strip narrower than 150 um. The upper 28 um of each channel holds the macro's read registers and the tie cells of its constant pins, fenced there during placement. The read registers of E0 to E2 are not fenced, because their read-modify-write runs through the merge and back within one cycle. The rest of the channel is kept free of cells for the pin nets.
+Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 and the hypothesis memories H0, H1 stand in a column against the west core edge, from the north edge down, 1,218 um tall with their channels, so the column ends 498 um above the core's south edge. The energy memories E0, E1, E2 and the queue Q0 stand in a column against the east edge, 1,017 um tall, ending 699 um above the south edge. The code table C0 stands at the north edge in the middle, next to the lanes that read it, and its channel ends 201 um below the north edge. A channel of 80 um lies below every macro for its pins and interface registers, and no channel drains through a strip narrower than 150 um. The upper 28 um of each channel holds the macro's read registers and the tie cells of its constant pins, fenced there during placement. The read registers of E0 to E2 are not fenced, because their read-modify-write runs through the merge and back within one cycle. The rest of the channel is kept free of cells for the pin nets.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -505,7 +565,7 @@ Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 
 
 Pins run west to east in interface order: ``smp_``, clk_core, rst_core_n, ``tmr_``, ``job_``, ``scan_``, clk_cfg, rst_cfg_n, ``cfg_``, ``rpt_``. The bit order inside each group is the project's own pin order, kept in the flow's pin-order file.
 
-The power grid uses Metal1 rails, TopMetal1 vertical straps (2.2 um wide, 75.6 um apart for each net) and Metal5 straps across each SRAM to its Metal4 supply pins (2.0 um wide, 20 um apart). The plan also had horizontal Metal5 straps over the standard cells, but the grid generator could not join the Metal1 rails to TopMetal1 under them (PDN-0179), so the rails reach TopMetal1 through via stacks and Metal5 carries supply only over the SRAMs. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the chip. At an estimated 60 mW the rails and straps drop well under 1 mV by hand calculation, and sign-off measured 0.06% on VDD and 0.10% on VSS in routed run 2. Static IR drop is held to 2% per rail, fed where the chip's TopMetal2 straps would cross TopMetal1, and current density is held to the technology LEF's DC limits.
+The power grid uses Metal1 rails, TopMetal1 vertical straps (2.2 um wide, 75.6 um apart for each net) and Metal5 straps across each SRAM to its Metal4 supply pins (2.0 um wide, 20 um apart). The plan also had horizontal Metal5 straps over the standard cells, but the grid generator could not join the Metal1 rails to TopMetal1 under them (PDN-0179), so the rails reach TopMetal1 through via stacks and Metal5 carries supply only over the SRAMs. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the chip. At an estimated 60 mW the rails and straps drop well under 1 mV by hand calculation. Sign-off measured 0.06% on VDD and 0.10% on VSS in routed run 2, at 32 lanes, and the 24-lane sign-off replaces these figures (see the README's targets table). Static IR drop is held to 2% per rail, fed where the chip's TopMetal2 straps would cross TopMetal1, and current density is held to the technology LEF's DC limits.
 
 Reference model
 ---------------

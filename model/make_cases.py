@@ -25,8 +25,8 @@ READ_FIGURE_PREEMPT = 4
 READ_PRINT = 5
 READ_RANGE = 6
 
-SMP_HALF = m.SMP_MOD // 2
 SAMPLE_MEMORY = 1 << 19
+CONFIG_VALUE = m.LANES | (m.NORMAL_DEPTH << 8) | (m.GAP_DEPTH << 12)
 
 WCDMA_INTERVAL = 15
 TDSCDMA_INTERVAL = 45
@@ -52,26 +52,6 @@ def check_codes():
     cross = {int(z0 @ np.roll(z1, k)) for k in range(0, m.GOLD_PERIOD, 4099)}
     assert cross <= {-1025, -1, 1023}, cross
     print("codes: PSC and SSC orthogonal, Gold sequences of period %d" % m.GOLD_PERIOD)
-
-
-# reference model with the sample counter's wrap
-
-class CounterSim(m.Sim):
-    """The reference model, with sample numbers compared modulo SMP_MOD as the array does.
-
-    The model numbers samples from the start of their epoch and never wraps them. The array takes
-    a batch whose first sample lies half the counter range or more behind capture as lying ahead
-    of it, so the batch waits until the counter comes round to it again, SMP_MOD samples later.
-    No other run gets that far from its base, so for them this is the plain model."""
-
-    def batch_start(self, job, epoch, first, npos):
-        if epoch == job.epoch and self.running is job:
-            captured = self.t.captured(job.sample_epoch, self.now, m.Profile.RANGES["capture"][0])
-            if captured - first >= SMP_HALF:
-                job.base += m.SMP_MOD
-                self.next_batch(job, self.now)
-                return
-        super().batch_start(job, epoch, first, npos)
 
 
 # signals
@@ -309,7 +289,7 @@ class Case:
         results = []
         for profile in m.standard_profiles(self.profiles):
             profile.RANGES = dict(m.Profile.RANGES, **self.latencies)
-            sim = CounterSim(timeline, self.events, self.table, profile).run()
+            sim = m.Sim(timeline, self.events, self.table, profile).run()
             results.append((profile, sim))
             if sim.end_time is None:
                 raise SystemExit("%s: profile %s never reaches the end of the control stream (at %d)"
@@ -474,7 +454,7 @@ def bring_up(case, table=None, release=24):
     case.events.append(m.Event("time", m.EV_RESET_CFG, release, addr=1))
     case.at(release + 8)
     case.read(m.REG_ID, m.ID_VALUE)
-    case.read(m.REG_CONFIG, 0x2420)
+    case.read(m.REG_CONFIG, CONFIG_VALUE)
     case.read(m.REG_STATUS, 0x24)
     if table is not None:
         case.load_table(table)
@@ -636,7 +616,8 @@ def run_tdscdma():
     sync_at = 1792 + 333
     mid_at = 736 + 333
 
-    # SYNC-DL over all 32 codes in sets of eight, and once as one set
+    # SYNC-DL over all 32 codes in sets of eight, then in the largest set and two smaller ones
+    # A set of all 32 codes does not divide the lanes, so that descriptor is BAD.
     case.at(tick + 600)
     case.note(1)
     for n in range(4):
@@ -644,13 +625,27 @@ def run_tdscdma():
                   codes=8, code_first=8 * n)
     case.wait(400)
     case.send(5, m.SYNCDL, positions=8, offset=sync_at - 4, region=1024, shift=5, codes=32, code_first=0)
-    case.wait_report(5)
-    read_pass(case, m.SYNCDL, 8, codes=32)
+    case.send(14, m.SYNCDL, positions=8, offset=sync_at - 4, region=1024, shift=5, codes=m.LANES, code_first=0)
+    case.wait_report(5, m.BAD)
+    case.wait_report(14)
+    read_pass(case, m.SYNCDL, 8, codes=m.LANES)
+    case.sync()
+    case.send(15, m.SYNCDL, positions=8, offset=sync_at - 4, region=1216, shift=5, codes=6, code_first=24)
+    case.send(16, m.SYNCDL, positions=8, offset=sync_at - 4, region=1264, shift=5, codes=2, code_first=30)
+    case.wait_report(16)
+    read_pass(case, m.SYNCDL, 8, codes=2)
 
-    # midambles over all 16 codes, as one set and in sets of four
+    # midambles over all 16 codes, in sets of twelve, three and one, and in sets of four
+    # A set of all 16 is BAD for the same reason.
     case.note(2)
     case.send(6, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1280, shift=6, codes=16, code_first=0)
-    case.wait(400)
+    case.send(17, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1280, shift=6, codes=12, code_first=0)
+    case.send(18, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1472, shift=6, codes=3, code_first=12)
+    case.send(19, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1520, shift=6, codes=1, code_first=15)
+    case.wait_report(6, m.BAD)
+    case.wait_report(19)
+    read_pass(case, m.MIDAMBLE, 16, codes=1)
+    case.sync()
     for n in range(4):
         case.send(7 + n, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=1536 + 64 * n, shift=6,
                   codes=4, code_first=4 * n)
@@ -672,10 +667,12 @@ def run_tdscdma():
     case.sync()
     case.note(4)
     case.send(12, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3200, shift=6, codes=4, code_first=12)
-    case.send(13, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3300, shift=6, codes=16, code_first=0)
+    case.send(13, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3300, shift=6, codes=8, code_first=8)
+    case.send(20, m.MIDAMBLE, positions=16, offset=mid_at - 8, region=3500, shift=6, codes=8, code_first=0)
     case.wait_report(11)
     case.wait_report(13)
-    read_pass(case, m.MIDAMBLE, 16, codes=16)
+    case.wait_report(20)
+    read_pass(case, m.MIDAMBLE, 16, codes=8)
     finish(case)
     return case
 
@@ -699,7 +696,7 @@ def peak_index(expected, job_id):
 
 
 def run_gap():
-    case = Case("gap", seed=41, length=850_000)
+    case = Case("gap", seed=41, length=950_000)
     case.timer(200 * m.SLOT_CHIPS - 500)
     table = random_table(case.rng)
     slot_offset = 1900
@@ -723,19 +720,24 @@ def run_gap():
     wcdma_back = td_first + (delay + 400) * TDSCDMA_INTERVAL
     case.samples(wcdma_back - wcdma_back % 15 + 4, WCDMA_INTERVAL, wcdma, noise=0.0)
     fields = gap_fields(case, open1, 3, anchor_after=100)
-    case.send(2, m.MIDAMBLE, positions=16, offset=delay - 8, region=5200, shift=6, codes=16, code_first=0, **fields)
+    # The 16 midambles take two gap jobs of eight in the same window, the second after the first.
+    case.send(2, m.MIDAMBLE, positions=16, offset=delay - 8, region=5200, shift=6, codes=8, code_first=0, **fields)
+    case.send(14, m.MIDAMBLE, positions=16, offset=delay - 8, region=5328, shift=6, codes=8, code_first=8, **fields)
     case.at(open1 + 2000)
     case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
     case.read(m.REG_STATUS, 0x300, mask=0x300)
     case.wait_report(2)
+    case.wait_report(14)
     case.wait_report(1)
 
     # a gap window opening in a readout, then in the last period
-    tick_a = slot_tick_cycle(case, 420_000)
+    # Job 1 ends by about 545,000 when each period waits for all of its samples, so this starts later.
+    tick_a = slot_tick_cycle(case, 500_000)
     case.at(tick_a + 60_000)
     case.note(2)
     case.send(3, m.PSC, positions=2048, periods=1, offset=0, region=2048, shift=6)
-    open3 = case_tick(case, tick_a + 60_000 + 17_500, 1)
+    batches = -(-2048 // m.LANES)
+    open3 = case_tick(case, tick_a + 60_000 + 256 * batches + 1100, 1)
     case.send(4, m.PSC, positions=64, periods=1, offset=0, region=5300, shift=6, **gap_fields(case, open3, 1))
     case.wait_report(4)
     case.wait_report(3)
@@ -769,6 +771,29 @@ def run_gap():
     case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
     for job_id in (7, 8, 9, 10, 11, 13):
         case.wait_report(job_id)
+
+    # gap jobs queued after their anchor time
+    # Job 15 is queued inside its window and job 16 before its window, both after their anchor
+    # time, so neither can latch an anchor and both end MISSED without being taken. Jobs 17 and
+    # 18 then need both entries of the gap queue, which they find only if 15 and 16 have left it.
+    queued = 925_000
+    case.at(queued)
+    case.note(4)
+    now = timer_value(case, queued)
+    open15 = timer_cycle(case, (now - 200) % m.TMR_MOD)
+    fields = dict(gap_fields(case, open15, 1), anchor_time=(now - 100) % m.TMR_MOD)
+    case.send(15, m.PSC, positions=64, periods=1, offset=0, region=5900, shift=6, **fields)
+    case.wait(300)
+    open16 = timer_cycle(case, (now + 200) % m.TMR_MOD, queued)
+    fields = dict(gap_fields(case, open16, 1), anchor_time=(now - 50) % m.TMR_MOD)
+    case.send(16, m.PSC, positions=64, periods=1, offset=0, region=5900, shift=6, **fields)
+    case.wait(300)
+    case.send(17, m.PSC, positions=64, periods=1, offset=0, region=5900, shift=6, **gap_fields(case, open16, 1))
+    case.send(18, m.PSC, positions=64, periods=1, offset=0, region=5980, shift=7, **gap_fields(case, open16, 1))
+    case.wait_report(15, m.MISSED)
+    case.wait_report(16, m.MISSED)
+    case.wait_report(17)
+    case.wait_report(18)
     finish(case)
     case.checks.append(lambda expected: peak_index(expected, 1) == slot_offset)
     return case
@@ -784,12 +809,14 @@ def bad_descriptors():
         (6, d(6, m.PSC, positions=4, offset=6144)), (7, d(7, m.PSC, positions=4, region=6144)),
         (8, d(8, m.PSC, positions=145, region=6000)), (9, d(9, m.SSC, positions=1, region=6130)),
         (10, d(10, m.SCR, positions=6, region=6100)), (11, d(11, m.SCR, positions=3, phase=38_400)),
-        (12, d(12, m.SSC, positions=2)), (13, d(13, m.SYNCDL, positions=4, codes=3)),
+        (12, d(12, m.SSC, positions=2)), (13, d(13, m.SYNCDL, positions=4, codes=5)),
         (14, d(14, m.SYNCDL, positions=4, codes=0)), (15, d(15, m.SYNCDL, positions=4, codes=48)),
         (16, d(16, m.SYNCDL, positions=4, codes=4, code_first=30)),
         (17, d(17, m.MIDAMBLE, positions=4, codes=4, code_first=13)),
         (18, d(18, m.MIDAMBLE, positions=4, codes=32)),
         (19, d(19, m.PSC, positions=145, region=6000, periods=0)),
+        (36, d(36, m.SYNCDL, positions=4, codes=32)), (37, d(37, m.MIDAMBLE, positions=4, codes=16)),
+        (38, d(38, m.SYNCDL, positions=4, codes=16)),
     ]
     out = [(job_id, beats, 3) for job_id, beats in cases]
     good = d(20, m.PSC, positions=4)
@@ -818,6 +845,11 @@ def run_errors():
     case.send(25, m.PSC, positions=8, region=200, offset=slot_offset - 4, shift=6, codes=17, code_first=9)
     case.send(27, m.SCR, positions=1, region=300, offset=slot_offset, shift=6, phase=38_399, group=63)
     for job_id in (23, 24, 25, 27):
+        case.wait_report(job_id)
+    # code sets at the code limits
+    case.send(28, m.SYNCDL, positions=4, region=400, offset=1000, shift=6, codes=3, code_first=29)
+    case.send(29, m.MIDAMBLE, positions=4, region=500, offset=1000, shift=6, codes=12, code_first=4)
+    for job_id in (28, 29):
         case.wait_report(job_id)
 
     # a full normal queue
@@ -988,7 +1020,7 @@ def run_axi():
     case.note(1)
 
     # reset values
-    registers = [(m.REG_ID, m.ID_VALUE), (m.REG_CONFIG, 0x2420), (m.REG_CTRL, 0), (m.REG_STATUS, 0x24),
+    registers = [(m.REG_ID, m.ID_VALUE), (m.REG_CONFIG, CONFIG_VALUE), (m.REG_CTRL, 0), (m.REG_STATUS, 0x24),
                  (m.REG_DROPPED, 0), (m.REG_PASS_CYCLES, 0), (m.REG_PREEMPT_CYCLES, 0)]
     for addr, value in registers:
         case.read(addr, value)
@@ -1190,7 +1222,7 @@ def run_smpwrap():
     open_cycle = anchor_cycle + 30 * 209_800
     anchor = anchor_cycle - first_sample
     seen = 4 * ((open_cycle + 13 - first_sample) // 4)
-    offset = seen - anchor - SMP_HALF + 4
+    offset = seen - anchor - m.SMP_HALF + 4
 
     # The model cannot place the first batch on that edge from the latencies that the interface
     # leaves open. Take the gap start at its limit of 300 cycles, where every profile finds the

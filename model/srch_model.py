@@ -7,8 +7,9 @@ from collections import deque
 
 import numpy as np
 
-LANES = 32
+LANES = 24
 SMP_MOD = 12_582_912
+SMP_HALF = SMP_MOD // 2
 RING_SAMPLES = 6144
 OVERRUN_MARGIN = 6080
 TMR_MOD = 1_036_800
@@ -754,6 +755,15 @@ class Sim:
         d = job.d
         now = self.now
         tmr = self.t.timer_at(now)
+
+        # end a job whose anchor time has gone by
+        # The anchor is latched only when tmr_time changes to anchor_time while the job is queued,
+        # so such a job can never start. It ends MISSED whether or not its window is open.
+        since_anchor = (tmr - d.anchor_time) % TMR_MOD
+        if 0 < since_anchor < TMR_MOD // 2:
+            self.missed(job)
+            return
+
         inside = (tmr - d.win_start) % TMR_MOD < (d.win_end - d.win_start) % TMR_MOD
         if inside:
             self.note("gap job %d queued inside its window" % d.job_id)
@@ -761,11 +771,14 @@ class Sim:
         else:
             open_time = self.t.shows(d.win_start, now + 1)
         close_time = self.t.shows(d.win_end, open_time + 1)
-        anchor_time = self.t.shows(d.anchor_time, now + 1)
-        if (d.anchor_time - tmr) % TMR_MOD == 0:
-            self.note("gap job %d queued as its anchor time shows" % d.job_id)
         job.open_time = open_time
-        job.anchor_cycle = anchor_time
+        job.anchor_cycle = self.t.shows(d.anchor_time, now + 1)
+
+        # A job queued in the cycle in which tmr_time changes to anchor_time may or may not latch
+        # the anchor, so cases avoid it. Without the anchor it ends MISSED at the next change.
+        if since_anchor == 0:
+            self.note("gap job %d queued as its anchor time shows" % d.job_id)
+            self.at(self.t.shows((tmr + 1) % TMR_MOD, now + 1), self.anchor_lost, job, self.world)
         self.at(open_time, self.window_open, job, self.world)
         self.at(close_time, self.window_close, job, self.world)
 
@@ -787,6 +800,17 @@ class Sim:
         if self.pending is not None and self.pending[0] is job:
             self.note("gap job %d starts as its window closes" % job.d.job_id)
             return
+        self.missed(job)
+
+    def anchor_lost(self, job, world):
+        if world != self.world or job not in self.gap_q:
+            return
+        if self.pending is not None and self.pending[0] is job:
+            self.note("gap job %d starts as its anchor time passes" % job.d.job_id)
+            return
+        self.missed(job)
+
+    def missed(self, job):
         self.gap_q.remove(job)
         job.closed = True
         time = self.now + self.p.draw("missed")
@@ -914,6 +938,16 @@ class Sim:
             return
         d = job.d
         captured = self.t.captured(job.sample_epoch, self.now, Profile.RANGES["capture"][0])
+
+        # wait for the sample counter to come round
+        # Sample numbers here count from the epoch's start and never wrap, while the array compares
+        # them modulo SMP_MOD. A first sample half the range or more behind capture lies ahead of it
+        # for the array, which waits until the counter reaches it again, SMP_MOD samples later.
+        if captured - first >= SMP_HALF:
+            job.base += SMP_MOD
+            self.next_batch(job, self.now)
+            return
+
         if first < captured - OVERRUN_MARGIN:
             time = self.now + self.p.draw("report")
             self.finish(job, [d.header(OVERRUN)], time)

@@ -1,7 +1,7 @@
 // Cell searcher
 
 module srch #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -3,7 +3,7 @@
 module srch_cfg
   import srch_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Job scheduler
 
 module srch_sched #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -463,6 +463,9 @@ module srch_sched #(
   logic gap_younger [GAP_DEPTH];
   logic [20:0] gap_since_start [GAP_DEPTH];
   logic [20:0] gap_since_end [GAP_DEPTH];
+  logic [20:0] gap_since_anchor [GAP_DEPTH];
+  logic gap_anchor_passed [GAP_DEPTH];
+  logic gap_lost [GAP_DEPTH];
   logic gap_open [GAP_DEPTH];
   logic gap_closed [GAP_DEPTH];
   logic gap_hit [GAP_DEPTH];
@@ -487,10 +490,12 @@ module srch_sched #(
   logic take_gap;
   logic preempt;
 
+  // A job whose anchor time went by before it was queued can never latch its anchor, so it ends MISSED.
   always_comb begin
     for (int i = 0; i < GAP_DEPTH; i++) begin
-      gap_ready[i] = gap_valid[i] && gap_settle[i] == 2'd2 && gap_open[i];
-      gap_missed[i] = gap_valid[i] && gap_settle[i] == 2'd2 && gap_closed[i];
+      gap_lost[i] = gap_anchor_passed[i] && !gap_anchor_valid[i];
+      gap_ready[i] = gap_valid[i] && gap_settle[i] == 2'd2 && gap_open[i] && !gap_lost[i];
+      gap_missed[i] = gap_valid[i] && gap_settle[i] == 2'd2 && (gap_closed[i] || gap_lost[i]);
     end
   end
 
@@ -529,6 +534,8 @@ module srch_sched #(
       gap_since_end[i] <= {1'b0, timer_value} - {1'b0, gap_win_end[i]};
       gap_open[i] <= in_half(gap_since_start[i]) && !in_half(gap_since_end[i]);
       gap_closed[i] <= in_half(gap_since_end[i]);
+      gap_since_anchor[i] <= {1'b0, timer_value} - {1'b0, gap_anchor_time[i]};
+      gap_anchor_passed[i] <= in_half(gap_since_anchor[i]) && gap_since_anchor[i] != '0;
       gap_hit[i] <= timer_changed && timer_value == gap_anchor_time[i];
     end
     if (input_commit && accept_gap) begin

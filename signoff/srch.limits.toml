@@ -77,10 +77,12 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Step-1 pass over 5,120 positions with 32 lanes
+# Step-1 pass over 5,120 positions at 24 lanes, the accepted lane count
+# nearest the planned size after trial synthesis: ceil(5,120 / 24) = 214
+# batches of 256 cycles
 [[goal]]
 figure = "bench_step1_cycles"
-max = 40960
+max = 54784
 
 # Gap-window job owns the array after the window opens
 [[goal]]

@@ -35,7 +35,8 @@ module srch_tb;
   localparam int AXI_QUEUE = 1024;
   localparam int TMR_MOD = 1036800;
   localparam int PREEMPT_LIMIT = 300;
-  localparam int STEP1_CYCLES = 40960;
+  localparam int LANES = 24;
+  localparam int STEP1_CYCLES = (5120 + LANES - 1) / LANES * 256;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scheduler proofs
+# Scheduler and array proofs
 
 import argparse
 import os
@@ -17,21 +17,37 @@ BUILD = ROOT / "build" / "formal"
 TIME_LIMIT = 600
 
 # Each proof must end PROVEN by k-induction.
-PROOFS = ["sched_phase"]
+PROOFS = ["sched_phase", "array_tap"]
 
-# Each broken copy of srch_sched.sv must be refused with a counterexample.
+# Each broken copy, of the RTL or of a checker, must be refused with a counterexample.
 BROKEN = {
     "sched_phase_stale_offer": {
         "proof": "sched_phase",
+        "file": "rtl/srch_sched.sv",
         "about": "bat_valid comes out of reset high, so a batch with an unset phase is offered",
         "old": "      gate_settle <= '0;\n      bat_valid <= 1'b0;\n",
         "new": "      gate_settle <= '0;\n      bat_valid <= 1'b1;\n",
     },
     "sched_phase_drift": {
         "proof": "sched_phase",
+        "file": "rtl/srch_sched.sv",
         "about": "issue_phase steps while a batch is offered, which the mutant would pass on",
         "old": "        ISS_OFFER: begin\n          if (bat_ready) begin\n",
         "new": "        ISS_OFFER: begin\n          issue_phase <= issue_phase + 16'd1;\n          if (bat_ready) begin\n",
+    },
+    "array_tap_used_size": {
+        "proof": "array_tap",
+        "file": "tests/formal/array_tap_props.sv",
+        "about": "the wrong tap under G = 12, whose second position lanes 12 to 23 take",
+        "old": "  parameter int SIZE = 16\n",
+        "new": "  parameter int SIZE = 12\n",
+    },
+    "array_tap_no_tail": {
+        "proof": "array_tap",
+        "file": "rtl/srch_array.sv",
+        "about": "the lane groups get no clock edge after the last chip, so a hold can stay stale",
+        "old": "      tail_used <= issue_last ? group_used : '0;\n",
+        "new": "      tail_used <= '0;\n",
     },
 }
 
@@ -73,12 +89,13 @@ def refuse(name, case):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
 
-    # patch a copy of the scheduler
-    source = (ROOT / "rtl" / "srch_sched.sv").read_text()
+    # patch a copy of one file
+    original = ROOT / case["file"]
+    source = original.read_text()
     if source.count(case["old"]) != 1:
-        print(f"{name:32s} ERROR        the patch no longer matches rtl/srch_sched.sv", flush=True)
+        print(f"{name:32s} ERROR        the patch no longer matches {case['file']}", flush=True)
         return False
-    (folder / "srch_sched.sv").write_text(source.replace(case["old"], case["new"]))
+    (folder / original.name).write_text(source.replace(case["old"], case["new"]))
 
     # point the proof's file list at the copy
     lines = []
@@ -88,7 +105,7 @@ def refuse(name, case):
             in_files = line.strip() == "[files]"
         elif in_files and line.strip():
             path = Path(line.strip())
-            line = str(folder / "srch_sched.sv") if path.name == "srch_sched.sv" else str((HERE / path).resolve())
+            line = str(folder / path.name) if path.name == original.name else str((HERE / path).resolve())
         lines.append(line)
     sby_file = folder / (case["proof"] + ".sby")
     sby_file.write_text("\n".join(lines) + "\n")
@@ -105,7 +122,7 @@ def refuse(name, case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the scheduler proofs and their broken inputs.")
+    parser = argparse.ArgumentParser(description="Run the scheduler and array proofs and their broken inputs.")
     parser.add_argument("names", nargs="*", help="proofs or broken inputs to run (default: all)")
     args = parser.parse_args()
 

@@ -1,0 +1,267 @@
+// Unused tap checks for the array
+
+module array_tap_props #(
+  parameter int LANES = 24,
+  parameter int GROUPS = 6,
+  parameter int SIZES = 9,
+  parameter int SIZE = 16
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+
+  input logic                  bat_valid,
+  input logic [2:0]            bat_type,
+  input logic [5:0]            bat_codes,
+  input logic [5:0]            bat_npos,
+
+  input logic                  next_valid,
+  input logic                  next_ok,
+  input logic [1:0]            next_age,
+  input logic [2:0]            next_type,
+  input logic [5:0]            next_codes,
+  input logic [5:0]            next_npos,
+  input logic [5:0]            next_g,
+  input logic [5:0]            next_count,
+  input logic [SIZES-1:0]      next_gsel,
+  input logic [GROUPS-1:1]     next_used,
+
+  input logic                  arm,
+  input logic                  run_valid,
+  input logic [7:0]            run_chip,
+  input logic [SIZES-1:0]      run_gsel,
+  input logic [GROUPS-1:1]     run_used,
+  input logic [5:0]            run_count,
+
+  input logic [GROUPS-1:0]     group_used,
+  input logic [GROUPS-1:0]     tail_used,
+  input logic [GROUPS-1:0]     lane_step,
+  input logic [GROUPS-1:0]     lane_first,
+  input logic [GROUPS-1:0]     lane_last,
+
+  input logic                  drain_begin,
+  input logic                  drain_active,
+  input logic [5:0]            drain_index,
+  input logic [5:0]            drain_count
+);
+
+  import srch_pkg::*;
+
+  localparam int GROUP_LANES = 4;
+  localparam int SELECT = size_index(SIZE);
+
+  // code-set sizes in the array's order
+  function automatic bit size_allowed(input int g);
+    return (g <= LANES) && (g <= 32) && ((LANES % g == 0) || (g == 8) || (g == 16));
+  endfunction
+
+  function automatic int size_value(input int index);
+    int count;
+    int result;
+    count = 0;
+    result = 1;
+    for (int g = 1; g <= 32; g++) begin
+      if (size_allowed(g)) begin
+        if (count == index) begin
+          result = g;
+        end
+        count++;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int size_index(input int g);
+    int result;
+    result = 0;
+    for (int d = 0; d < SIZES; d++) begin
+      if (size_value(d) == g) begin
+        result = d;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] set_size(input logic [2:0] kind, input logic [5:0] codes);
+    case (kind)
+      TYPE_PSC: return 6'd1;
+      TYPE_SSC: return 6'(SSC_CODES);
+      TYPE_SCR: return 6'(SCR_CODES);
+      default: return codes;
+    endcase
+  endfunction
+
+  // a command as the scheduler issues it
+  function automatic bit command_legal(input logic [2:0] kind, input logic [5:0] codes, input logic [5:0] npos);
+    logic [5:0] g;
+    g = set_size(kind, codes);
+    if (kind > TYPE_MIDAMBLE || g == '0 || int'(g) > LANES || (kind > TYPE_SCR && (LANES % int'(g)) != 0)) begin
+      return 1'b0;
+    end
+    return npos != '0 && int'(npos) <= LANES / int'(g);
+  endfunction
+
+  // hold reset in the first cycle
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+  // limit commands to legal ones
+  // The scheduler issues only code-set sizes that its descriptor check passed, and at most
+  // LANES / G positions a batch.
+  always_comb begin
+    if (bat_valid) begin
+      assume (command_legal(bat_type, bat_codes, bat_npos));
+    end
+  end
+
+  // follow the mutant's difference through the lanes
+  // A lane's registers load only on edges that its group's clock gate passes, that is when the
+  // gate's enable was high in the cycle before. The product takes the tap of the cycle, the sum
+  // and hold follow the lane's own rules, and a flag marks each register that may differ when
+  // the lane's tap is wrong whenever run_gsel selects SIZE.
+  logic [GROUPS-1:0] enable;
+  logic              product_taint [LANES];
+  logic              acc_taint [LANES];
+  logic              hold_taint [LANES];
+  logic              sum_taint [LANES];
+  logic              armed_last;
+
+  assign enable = (run_valid ? group_used : '0) | tail_used;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      sum_taint[k] = (!lane_first[k / GROUP_LANES] && acc_taint[k])
+                     || (lane_step[k / GROUP_LANES] && product_taint[k]);
+    end
+  end
+
+  initial begin
+    for (int k = 0; k < LANES; k++) begin
+      product_taint[k] = 1'b0;
+      acc_taint[k] = 1'b0;
+      hold_taint[k] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    armed_last <= arm;
+    for (int k = SIZE; k < LANES; k++) begin
+      if (enable[k / GROUP_LANES]) begin
+        product_taint[k] <= run_gsel[SELECT];
+        acc_taint[k] <= sum_taint[k];
+        if (lane_last[k / GROUP_LANES]) begin
+          hold_taint[k] <= sum_taint[k];
+        end
+      end
+    end
+  end
+
+  // check the invariants
+  always_comb begin
+    if (started && rst_n) begin
+      // the command pipeline has settled when the batch may be armed
+      assert (!next_ok || next_age == 2'd3);
+      if (next_valid) begin
+        assert (command_legal(next_type, next_codes, next_npos));
+      end
+      if (next_age >= 2'd1) begin
+        assert (next_g == set_size(next_type, next_codes));
+      end
+      if (next_age >= 2'd2) begin
+        assert (next_count == 6'(next_npos * next_g));
+        for (int d = 0; d < SIZES; d++) begin
+          assert (next_gsel[d] == (next_g == 6'(size_value(d))));
+        end
+      end
+      if (next_age == 2'd3) begin
+        for (int h = 1; h < GROUPS; h++) begin
+          assert (next_used[h] == (next_count > 6'(h * GROUP_LANES)));
+        end
+      end
+
+      // the running batch
+      if (run_valid) begin
+        assert (run_count != '0 && int'(run_count) <= LANES);
+        for (int h = 1; h < GROUPS; h++) begin
+          assert (run_used[h] == (run_count > 6'(h * GROUP_LANES)));
+        end
+      end
+      if (drain_begin) begin
+        assert (!run_valid || run_chip == '0);
+      end
+      if (drain_begin || drain_active) begin
+        assert (drain_count != '0 && int'(drain_count) <= LANES);
+      end
+      if (drain_active) begin
+        assert (drain_index < drain_count);
+        assert (!run_valid || run_chip <= 8'(drain_index) + 8'd2);
+      end
+
+      for (int k = SIZE; k < LANES; k++) begin
+        // a group that SIZE leaves unused never runs with SIZE selected
+        if (run_valid && group_used[k / GROUP_LANES]) begin
+          assert (!run_gsel[SELECT]);
+          if (!armed_last) begin
+            assert (!product_taint[k]);
+          end
+          if (run_chip != '0 && !lane_first[k / GROUP_LANES]) begin
+            assert (!acc_taint[k]);
+          end
+        end
+
+        // the last edge of a batch that uses the lane writes a clean hold
+        if (drain_begin && drain_count > 6'(k / GROUP_LANES * GROUP_LANES)) begin
+          assert (enable[k / GROUP_LANES] && lane_last[k / GROUP_LANES] && !sum_taint[k]);
+        end
+
+        // no drain reads a hold that may differ
+        if (drain_active && drain_count > 6'(k)) begin
+          assert (!hold_taint[k]);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind srch_array array_tap_props #(.LANES(LANES), .GROUPS(GROUPS), .SIZES(SIZES)) props (
+  .clk(clk),
+  .rst_n(rst_n),
+  .bat_valid(bat_valid),
+  .bat_type(bat_type),
+  .bat_codes(bat_codes),
+  .bat_npos(bat_npos),
+  .next_valid(next_valid),
+  .next_ok(next_ok),
+  .next_age(next_age),
+  .next_type(next_type),
+  .next_codes(next_codes),
+  .next_npos(next_npos),
+  .next_g(next_g),
+  .next_count(next_count),
+  .next_gsel(next_gsel),
+  .next_used(next_used),
+  .arm(arm),
+  .run_valid(run_valid),
+  .run_chip(run_chip),
+  .run_gsel(run_gsel),
+  .run_used(run_used),
+  .run_count(run_count),
+  .group_used(group_used),
+  .tail_used(tail_used),
+  .lane_step(lane_step),
+  .lane_first(lane_first),
+  .lane_last(lane_last),
+  .drain_begin(drain_begin),
+  .drain_active(drain_active),
+  .drain_index(drain_index),
+  .drain_count(drain_count)
+);

@@ -1,0 +1,36 @@
+// Array with free inputs
+
+module array_top (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        bat_valid,
+  input logic [23:0] bat_first,
+  input logic [2:0]  bat_type,
+  input logic [5:0]  bat_codes,
+  input logic [4:0]  bat_code_first,
+  input logic [5:0]  bat_group,
+  input logic [15:0] bat_phase,
+  input logic [3:0]  bat_shift,
+  input logic [5:0]  bat_npos,
+  input logic [12:0] bat_eaddr,
+  input logic        bat_add,
+  input logic        abort,
+  input logic [23:0] captured,
+  input logic [63:0] ring_rd_data,
+  input logic        cg_ready,
+  input logic [63:0] cg_chips,
+  input logic        nrg_stored
+);
+
+  // functional mode: scan_en held low
+  srch_array u_array (
+    .clk, .rst_n, .scan_en(1'b0),
+    .bat_valid, .bat_ready(), .bat_first, .bat_type, .bat_codes, .bat_code_first, .bat_group, .bat_phase,
+    .bat_shift, .bat_npos, .bat_eaddr, .bat_add, .bat_start(), .bat_end(), .bat_done(), .bat_overrun(),
+    .abort, .idle(), .captured, .ring_rd_en(), .ring_rd_addr(), .ring_rd_data,
+    .cg_load(), .cg_type(), .cg_codes(), .cg_code_first(), .cg_group(), .cg_phase(), .cg_ready,
+    .cg_step(), .cg_chips,
+    .hold_valid(), .hold_i(), .hold_q(), .hold_shift(), .hold_addr(), .hold_add(), .hold_last(), .nrg_stored
+  );
+
+endmodule
