@@ -107,13 +107,39 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
   reroute_clock_exceptions 3
+  set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+  extract_parasitics -for_timing
+
+  # Repair the slews that sign-off's maximum RC would see
+  # Detailed routes run longer than the global routes that the repair
+  # estimated, and sign-off reads more RC than this extraction: one pin of
+  # the first 24-lane ECO, at the end of a 660 um net, read 0.50 ns here and
+  # 0.63 ns at sign-off. Pins over 0.45 ns on the extracted wires get one
+  # more round of repair.
+  set_max_transition 0.45 [current_design]
+  report_check_types -max_slew -violators > $report_dir/eco_slew_round.txt
+  set report [open $report_dir/eco_slew_round.txt]
+  set slew_pins [regexp -all -line {^\S+\s+0\.45\s.*VIOLATED} [read $report]]
+  close $report
+  log_step "$slew_pins data pins over 0.45 ns on the extracted wires"
+  if {$slew_pins} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin 0.02
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
+    reroute_clock_exceptions 3
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   write_db $out_dir/5_eco.odb
   write_def $out_dir/5_eco.def
   set antenna_count [check_antennas -report_file $report_dir/eco_antennas.txt]
   log_step "antenna violations after the ECO: $antenna_count"
-  set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
   extract_parasitics -for_timing
   lassign [count_violations] setup_after hold_after limits_after
   set insertion_after [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
