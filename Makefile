@@ -394,7 +394,7 @@ ci:
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
 	$(MAKE) sim-scan sim-xcheck
-	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks
+	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks test-check-views
 
 .PHONY: picture-place ci
 include flow/handoff.mk

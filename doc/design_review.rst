@@ -262,8 +262,8 @@ Review of the 24-lane change
    * - L16
      - The specification gives no commit for the RTL freeze at 24 lanes.
      - low
-     - The commit is entered when the RTL is frozen at 24 lanes.
-     - none
-     - open
+     - The Floorplan section names commit 3ab3897, the last RTL change.
+     - none needed
+     - met
 
 The bench runs in this table were made on the 24-lane RTL with the testbench that make bench builds. All ten runs that the bench target runs pass, with step1_cycles 54,784 and preempt_cycles of 15 (gap), 6 (errors) and 33 (wrap). The runs outside the set used cases generated with the reference model's batch profiles only, because its other profiles expect other statuses there. They draw up to 1,000 cycles of code setup before every SCR batch (L6), or apply the period gate without its cap (L9). The sign-off command's bench, coverage and mutant checks are not among these results.

@@ -515,7 +515,7 @@ Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on sca
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros. The RTL is frozen again at 24 lanes, at commit (to be filled), and its netlist (see Synthesized size) gives this outline:
+The outline is a 1.5:1 rectangle with every port on the long south edge, sized from a 52% starting utilization of the synthesized netlist and the macros. The RTL is frozen again at 24 lanes, at commit 3ab3897, and its netlist (see Synthesized size) gives this outline:
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
