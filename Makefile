@@ -372,6 +372,10 @@ picture-place: $(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/6_groute.odb
 	$(PYTHON) flow/picture.py --def $(BUILD_DIR)/5_stitch.def $(PICTURE_LEFS) \
 		--congestion $(BUILD_DIR)/reports/congestion.rpt --out $(BUILD_DIR)/reports/placement.png
 
+picture-final: $(BUILD_DIR)/final/srch.gds
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) flow/picture.py --def $(FINAL_DEF) $(PICTURE_LEFS) --out $(BUILD_DIR)/reports/layout.png --width 600
+
 # Proofs that surviving mutants cannot be seen at the ports, each also run
 # on broken copies that must be refused
 prove-survivors:
@@ -396,5 +400,5 @@ ci:
 	$(MAKE) sim-scan sim-xcheck
 	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks test-check-views
 
-.PHONY: picture-place ci
+.PHONY: picture-place picture-final ci
 include flow/handoff.mk

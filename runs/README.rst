@@ -114,6 +114,74 @@ Each row is one run of the layout stages at LANES = 32, on the netlist of 59,619
 
 Utilization counts cells and macros over the core, from sign-off's or the clock check's figures. Routed run 6 is not listed: it is run 7 without the rule on the lifted clock nets (runs/skew_groups.rst).
 
+Runs at 24 lanes
+----------------
+
+From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the first synthesis, and 55,421 cells (11,088 registers) from the late-anchor rule on (commit 3ab3897). The outline is fixed at 2,614.56 x 1,738.80 um. Each run below went from synthesis to GDS in about six minutes on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+   * - 24-1, first 24-lane placement
+     - global route
+     - -0.270 placed, +0.161 global route
+     - 0 at global route
+     - not timed
+     - 1,493
+     - not routed
+     - 51.9% at the floorplan
+   * - 24-2, tie cells at their loads
+     - global route
+     - +0.226
+     - 0
+     - not timed
+     - 10
+     - not routed
+     - 51.9% at the floorplan
+   * - 24-3, energy banks fenced
+     - global route
+     - -1.919
+     - -29.018
+     - not timed
+     - 7
+     - not routed
+     - 51.9% at the floorplan
+   * - routed 24-4 (clock rule in one proc, clk_cfg balance on extracted wires)
+     - final, GDS, sign-off of the layout checks
+     - +0.346 (flow)
+     - 0 (flow)
+     - +0.059 (flow)
+     - 10
+     - 0 (sign-off drc)
+     - not read
+   * - routed 24-5, late-anchor RTL, die of exactly 1.5:1
+     - final, GDS
+     - -3.508 (flow, after the ECO)
+     - -43.935 (flow)
+     - +0.065 (flow)
+     - not read
+     - not read
+     - 51.8% at the floorplan
+   * - routed 24-6, late-anchor RTL, kept outline, clock reroute and slew rounds in the ECO
+     - final, GDS, whole sign-off
+     - +0.386 (flow)
+     - 0 (flow)
+     - +0.059 (flow)
+     - 3
+     - see runs/signoff_routed_24.rst
+     - 52.0% at the floorplan
+
+Routed 24-4 passed every layout and timing check of the sign-off command but for eight data pins over the slew limit (up to 0.672 ns) and 24 clock pins over 150 ps at the typical corner (159 ps); the ECO's slew margin and clock-driver limit of routed 24-6 came from them. Records: runs/lanes24_placement.rst for runs 24-1 to 24-3 and 24-5.
+
+
 Records
 -------
 
@@ -146,3 +214,7 @@ Records
      - skew-group delays at the tree and in the ECO
    * - signoff_routed_run5.rst
      - the first sign-off in which no check fails but on stale pending rows
+   * - lanes24_placement.rst
+     - the unit counts and outline at 24 lanes, tie cells at their loads, energy banks unfenced, the die's ratio
+   * - signoff_routed_24.rst
+     - the whole sign-off of the 24-lane layout
