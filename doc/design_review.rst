@@ -148,7 +148,7 @@ Second reading
 Status
 ------
 
-Every bench run named above passes under the sign-off command's bench check, with step1_cycles 40,960 and preempt_cycles at most 25, and the mutant check catches 30 of 30 drawn mutants and 17 of 20 in control logic. The scenarios behind R1 to R7, R10, R11 and S1 to S6 are in the generated cases of those runs (tests/cases/README.rst).
+At 24 lanes every bench run named above passes under the sign-off command's bench check (runs/signoff_routed_24.rst), with step1_cycles 54,784 and preempt_cycles at most 33. The mutant check catches 29 of 30 drawn mutants and 17 of 20 in control logic. The survivors 29, 94 and 98 are proved invisible at the ports, and 96 is caught by the long run smpwrap. The scenarios behind R1 to R7, R10, R11 and S1 to S6 are in the generated cases of those runs (tests/cases/README.rst).
 
 R8: at placement density 0.50 with a Metal2 reserve in the die margins, global route leaves 10 tracks of overflow at two inner corners of the macro columns, and detailed routing closes with no violation (runs/groute_margin.rst). The congestion is marked in the README's picture. Zero overflow is not yet reached.
 

@@ -565,7 +565,7 @@ Macros are unrotated (R0), so their pins face south. The sample ring S0, S1, S2 
 
 Pins run west to east in interface order: ``smp_``, clk_core, rst_core_n, ``tmr_``, ``job_``, ``scan_``, clk_cfg, rst_cfg_n, ``cfg_``, ``rpt_``. The bit order inside each group is the project's own pin order, kept in the flow's pin-order file.
 
-The power grid uses Metal1 rails, TopMetal1 vertical straps (2.2 um wide, 75.6 um apart for each net) and Metal5 straps across each SRAM to its Metal4 supply pins (2.0 um wide, 20 um apart). The plan also had horizontal Metal5 straps over the standard cells, but the grid generator could not join the Metal1 rails to TopMetal1 under them (PDN-0179), so the rails reach TopMetal1 through via stacks and Metal5 carries supply only over the SRAMs. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the chip. At an estimated 60 mW the rails and straps drop well under 1 mV by hand calculation. Sign-off measured 0.06% on VDD and 0.10% on VSS in routed run 2, at 32 lanes, and the 24-lane sign-off replaces these figures (see the README's targets table). Static IR drop is held to 2% per rail, fed where the chip's TopMetal2 straps would cross TopMetal1, and current density is held to the technology LEF's DC limits.
+The power grid uses Metal1 rails, TopMetal1 vertical straps (2.2 um wide, 75.6 um apart for each net) and Metal5 straps across each SRAM to its Metal4 supply pins (2.0 um wide, 20 um apart). The plan also had horizontal Metal5 straps over the standard cells, but the grid generator could not join the Metal1 rails to TopMetal1 under them (PDN-0179), so the rails reach TopMetal1 through via stacks and Metal5 carries supply only over the SRAMs. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the chip. At an estimated 60 mW the rails and straps drop well under 1 mV by hand calculation. Sign-off of the 24-lane layout measured 0.052% on VDD and 0.064% on VSS at 38.5 mW. Static IR drop is held to 2% per rail, fed where the chip's TopMetal2 straps would cross TopMetal1, and current density is held to the technology LEF's DC limits.
 
 Reference model
 ---------------
