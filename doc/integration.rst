@@ -178,6 +178,29 @@ Each signal pin carries antenna figures in the LEF (gate and diffusion area, and
 
 The block's rows are filled with filler cells, but it has no metal or active density fill, and its DRC ran without the density rules. Fill the chip on the merged layout, where your fill step sees the block's shapes and fills around them.
 
+End-of-life set-up
+------------------
+
+The block is timed for fifteen years of grade-1 service by a set-up that ``make eol`` derives from the installed kit at build time (flow/eol_setup.py). Every step of the flow, the reports and the views read it, and you should time the block in the chip with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output (build/eol)
+     - Contents
+   * - derate_slow.tcl
+     - early 0.95 on cell and net delays, late 1.113 on cells (5% OCV times the 6% aging derate) and 1.05 on nets
+   * - derate_typical.tcl, derate_fast.tcl
+     - early 0.95, late 1.05 on cells and nets, without aging
+   * - transition.tcl
+     - 0.6 ns on data nets and 0.3 ns on clock nets, or the kit's own limit where that is tighter
+   * - clock_ndr.tcl
+     - the rule clock_eol: twice the technology LEF's minimum width and spacing on Metal4 and Metal5 (0.4 um and 0.42 um)
+   * - eol.json
+     - the files read, the figures found in them and the figures written
+
+The inputs are the technology LEF and the slow, typical and fast Liberty files of the standard cells. The script only tightens. It stops, and writes nothing, when a derate would come out below the requirement, when a transition limit would be looser than 0.6 ns or 0.3 ns, when the clock rule would be narrower than twice the LEF's minimum, or when a Liberty file carries OCV tables of its own that the set-up would have to merge. ``make test-eol`` shows that a technology LEF without a Metal5 width stops it.
+
 Views
 -----
 
