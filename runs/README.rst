@@ -172,12 +172,20 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 51.8% at the floorplan
    * - routed 24-6, late-anchor RTL, kept outline, clock reroute and slew rounds in the ECO
      - final, GDS, whole sign-off
-     - +0.386 (flow)
+     - +0.386 (flow), +0.279 (sign-off)
      - 0 (flow)
-     - +0.059 (flow)
+     - +0.059 (flow), +0.072 (sign-off, fast)
      - 3
-     - see runs/signoff_routed_24.rst
+     - 0 (sign-off drc)
      - 52.0% at the floorplan
+   * - release 1.0, routed 24-6 rebuilt from commit 9ff8ec9
+     - final, GDS, sign-off with the release bars
+     - +0.279 (sign-off)
+     - 0
+     - +0.072 (sign-off, fast)
+     - 3
+     - 0 (sign-off drc)
+     - 57.0%
 
 Routed 24-4 passed every layout and timing check of the sign-off command but for eight data pins over the slew limit (up to 0.672 ns) and 24 clock pins over 150 ps at the typical corner (159 ps); the ECO's slew margin and clock-driver limit of routed 24-6 came from them. Records: runs/lanes24_placement.rst for runs 24-1 to 24-3 and 24-5.
 
@@ -218,3 +226,7 @@ Records
      - the unit counts and outline at 24 lanes, tie cells at their loads, energy banks unfenced, the die's ratio
    * - signoff_routed_24.rst
      - the whole sign-off of the 24-lane layout
+   * - handoff_24.rst
+     - the hand-off reports and views of the signed-off layout
+   * - release_1_0.rst
+     - release 1.0: the sign-off with the release bars on a fresh clone
