@@ -69,6 +69,17 @@ proc upsize_clock_drivers {} {
   log_step "$changed clock drivers upsized"
 }
 
+# Repair timing behind an edit, and route the changed nets
+proc repair_and_route {margin} {
+  repair_timing -setup -setup_margin $margin
+  repair_timing -hold -hold_margin 0.02
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
+  reroute_clock_exceptions 3
+}
+
 # Time the routed wires
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
@@ -100,13 +111,7 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
 
   # Give the rule to the nets that the delays lifted above the leaves
   give_clock_rule $report_dir/eco_upper_nets.txt 1
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin 0.02
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
-  reroute_clock_exceptions 3
+  repair_and_route $setup_margin
   set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
   extract_parasitics -for_timing
 
@@ -123,16 +128,9 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   close $report
   log_step "$slew_pins data pins over 0.45 ns on the extracted wires"
   if {$slew_pins} {
-    remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin 0.02
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
-    reroute_clock_exceptions 3
+    repair_and_route $setup_margin
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
