@@ -49,14 +49,15 @@ SYNTH_DONT_USE := sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
 # Floorplan
 # The outline is frozen with the RTL (the specification's Floorplan section
 # derives it), so a later synthesis cannot move it. The core is 1.5:1 on the
-# site grid, and the die adds 42 sites at each side and 3 rows at top and
-# bottom for the nets that pass the macro columns on their outer side. A die
-# of exactly 1.5:1, with a wider core and margins, routed worse at the energy
-# memories (runs/lanes24_placement.rst).
+# site grid, and the die adds 36 sites at each side and 3 rows at top and
+# bottom for the nets that pass the macro columns on their outer side, which
+# makes the die 1.5003:1. The limits' goals hold its area and ratio. A die
+# with a wider core and margins routed worse at the energy memories
+# (runs/lanes24_placement.rst).
 CORE_UTILIZATION := 0.52
 CORE_WIDTH := 2574.24
 CORE_HEIGHT := 1716.12
-DIE_WIDTH := 2614.56
+DIE_WIDTH := 2608.80
 DIE_HEIGHT := 1738.80
 MACRO_CHANNEL := 80
 CHANNEL_REGISTERS := 28

@@ -88,3 +88,16 @@ max = 54784
 [[goal]]
 figure = "bench_max_preempt_cycles"
 max = 300
+
+# Outline frozen with the RTL: 52% starting utilization of the 24-lane
+# netlist, a 1.5:1 rectangle, every port on the long south edge. The ratio
+# is held to within a grid step of 1.5.
+[[goal]]
+figure = "die_area_um2"
+max = 4546197
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4995
+max = 1.5005

@@ -80,10 +80,3 @@ reason = "asynchronous reset pins, each taken in by its domain's two-stage reset
 # the extra rules are left out here, as at a release; the main rules run.
 [decks]
 extra_rules = false
-
-# Frozen outline
-# The die was fixed at the RTL freeze (the specification's Floorplan
-# section), and every sign-off holds the layout to it.
-[[goal]]
-figure = "die_area_um2"
-max = 4546197
