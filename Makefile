@@ -334,10 +334,13 @@ test-floorplan-check:
 		else echo "test-floorplan-check: PASS, refused"; fi
 
 test-layout-checks:
-	@echo "test-layout-checks: a clock net off the rule, a skewed macro group and an overloaded rail must fail"
+	@echo "test-layout-checks: a clock net off the rule, a clock jog past its pin, a skewed macro group and an overloaded rail must fail"
 	@if $(PYTHON) flow/check_clock_routing.py --def tests/cases/layout_checks/clock_bad.def --tech-lef $(TECH_LEF) \
 		--cell-lef $(SC_LEF) --clocks clk_core --report $(BUILD_DIR)/test_clock_routing.txt; \
 		then echo "test-layout-checks: FAIL, the bad clock routing passed"; exit 1; fi
+	@if $(PYTHON) flow/check_clock_routing.py --def tests/cases/layout_checks/clock_jog.def --tech-lef $(TECH_LEF) \
+		--cell-lef $(SC_LEF) --clocks clk_core --report $(BUILD_DIR)/test_clock_jog.txt; \
+		then echo "test-layout-checks: FAIL, the clock jog past the pin access passed"; exit 1; fi
 	@if $(PYTHON) flow/check_clocks.py --def tests/cases/layout_checks/clock_bad.def --lef $(SC_LEF) \
 		--insertion tests/cases/layout_checks/insertion_bad.txt --skew-groups tests/cases/layout_checks/skew_groups_bad.txt \
 		--group-limit 0.2 --difference-limit 0.1 --report $(BUILD_DIR)/test_clocks.txt; \

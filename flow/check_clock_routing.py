@@ -18,24 +18,59 @@ def section(text, name):
     return match.group(1)
 
 
-def lef_outputs(paths):
-    outputs = {}
+def lef_cells(paths):
+    """Output pins, size and pin shapes by layer of each cell."""
+    cells = {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
-            outputs[name] = {pin for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S)
-                             if re.search(r"DIRECTION\s+OUTPUT", pin_body)}
-    return outputs
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            cell = {"outputs": set(), "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                    "shapes": {}}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                if re.search(r"DIRECTION\s+OUTPUT", pin_body):
+                    cell["outputs"].add(pin)
+                shapes = []
+                for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin_body, re.M | re.S):
+                    layer = None
+                    for line in port.splitlines():
+                        found = re.match(r"\s*LAYER\s+(\S+)", line)
+                        if found:
+                            layer = found.group(1)
+                        found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+                        if found and layer:
+                            shapes.append((layer, *map(float, found.groups())))
+                cell["shapes"][pin] = shapes
+            cells[name] = cell
+    return cells
+
+
+def placed_shape(shape, origin, orient, size):
+    """A cell's pin rectangle in die coordinates, for the row orientations."""
+    layer, x1, y1, x2, y2 = shape
+    width, height = size
+    if orient in ("S", "FN"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("S", "FS"):
+        y1, y2 = height - y2, height - y1
+    if orient not in ("N", "S", "FN", "FS"):
+        raise ValueError(f"orientation {orient} is not handled")
+    return (layer, origin[0] + x1, origin[1] + y1, origin[0] + x2, origin[1] + y2)
 
 
 def tech_widths(path):
+    """Each routing layer's minimum width and its minimum area, um and um2."""
     text = open(path).read()
     widths = {}
+    areas = {}
     for layer, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1", text, re.M | re.S):
         width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
         if width and re.search(r"TYPE\s+ROUTING", body):
             widths[layer] = float(width.group(1))
-    return widths
+            area = re.search(r"^\s*AREA\s+([\d.]+)\s*;", body, re.M)
+            if area:
+                areas[layer] = float(area.group(1))
+    return widths, areas
 
 
 def tech_spacings(path):
@@ -106,6 +141,16 @@ def segments(wiring, units):
     return found
 
 
+def via_points(wiring, units):
+    """Places of the vias of one net, um."""
+    points = set()
+    for piece in wiring.split("NEW")[1:]:
+        found = re.match(r"\s*\S+(?: TAPER)? \( (\S+) (\S+)(?: \S+)? \) (\S+)\s*$", piece.split(" + ")[0].rstrip(" ;\n"))
+        if found and not found.group(3).startswith("("):
+            points.add((int(found.group(1)) / units, int(found.group(2)) / units))
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -113,13 +158,9 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--rule", default="clock_eol")
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_cfg"])
-    parser.add_argument("--access", type=float, default=15.0,
-                        help="reach from a pin of the net within which wire below Metal4, or at the default width, "
-                             "counts as pin access, um")
-    parser.add_argument("--landing", type=float, default=0.5,
-                        help="longest piece that counts as a via's landing, um")
     parser.add_argument("--report", required=True)
     parser.add_argument("--failing-nets", help="file that gets the names of the nets that break the rule")
+    parser.add_argument("--failing-pieces", help="file that gets each piece off the rule: net, layer and both ends in um")
     args = parser.parse_args()
 
     try:
@@ -127,14 +168,20 @@ def main():
         text = open(args.def_path).read()
         units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         masters = dict(re.findall(r"^\s*- (\S+) (\S+)", section(text, "COMPONENTS"), re.M))
-        places = {name: (int(x) / units, int(y) / units) for name, x, y in re.findall(
-            r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", section(text, "COMPONENTS"), re.M)}
+        places = {name: ((int(x) / units, int(y) / units), orient) for name, x, y, orient in re.findall(
+            r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", section(text, "COMPONENTS"), re.M)}
+        port_shapes = {}
         for block in re.split(r"^\s*- ", section(text, "PINS"), flags=re.M)[1:]:
-            place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
-            if place:
-                places[("PIN", block.split()[0])] = (int(place.group(1)) / units, int(place.group(2)) / units)
-        outputs = lef_outputs([args.cell_lef])
-        minimum = tech_widths(args.tech_lef)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) N", block)
+            shape = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", block)
+            if place and shape:
+                x, y = int(place.group(1)), int(place.group(2))
+                x1, y1, x2, y2 = (int(value) for value in shape.groups()[1:])
+                port_shapes[block.split()[0]] = [(shape.group(1), (x + x1) / units, (y + y1) / units,
+                                                  (x + x2) / units, (y + y2) / units)]
+        cells = lef_cells([args.cell_lef])
+        outputs = {name: cell["outputs"] for name, cell in cells.items()}
+        minimum, areas = tech_widths(args.tech_lef)
         minimum_spacing = tech_spacings(args.tech_lef)
         rules, rule_spacings = read_rules(text, units)
         nets = read_nets(text)
@@ -142,6 +189,14 @@ def main():
         print(f"clock routing: FAILED: cannot read the inputs ({error})", file=sys.stderr)
         return 2
     print(f"clock routing: {len(nets)} nets, {len(rules)} non-default rules")
+
+    # size the pin access
+    # A via stack from a pin up to the clock layers needs, on each layer it
+    # passes, only the via's landing, and a landing that meets the layer's
+    # minimum area at the minimum width is area / width long. It lies within
+    # that length of the pin, so only wire inside the pin's shape grown by
+    # the landing counts as pin access.
+    landing = {layer: areas.get(layer, 0.0) / width for layer, width in minimum.items()}
 
     # walk the clock network from the ports
     by_pin = {}
@@ -201,18 +256,39 @@ def main():
                          f"(kit minimum {minimum[layer]:g} um and {minimum_spacing.get(layer)} um)")
     lines.append("")
     lines.append(f"{'net':<40} {'rule':<10} " + " ".join(f"{layer + '_um':>10}" for layer in minimum)
-                 + f" {'access_um':>10} {'width_um':>18} {'spacing_um':>10}")
+                 + f" {'access_um':>10} {'off_rule_um':>11} {'width_um':>18} {'spacing_um':>10}")
     excepted_total = 0.0
+    via_landings = 0.0
+    off_rule_total = 0.0
+    pieces = []
     totals = defaultdict(float)
     access_only = []
     failing = set()
+    failing_pieces = []
     for name in upper:
         net = nets[name]
         lengths = defaultdict(float)
         access = 0.0
+        off_rule = 0.0
         widths = set()
-        anchors = [places[("PIN", pin) if instance == "PIN" else instance] for instance, pin in net["pins"]
-                   if (("PIN", pin) if instance == "PIN" else instance) in places]
+        shapes = []
+        for instance, pin in net["pins"]:
+            if instance == "PIN":
+                found = port_shapes.get(pin, [])
+            elif instance in places and masters.get(instance) in cells:
+                cell = cells[masters[instance]]
+                origin, orient = places[instance]
+                found = [placed_shape(shape, origin, orient, cell["size"]) for shape in cell["shapes"].get(pin, [])]
+                # a pin drawn as a comb of bars counts by its outline
+                if found:
+                    found = [(found[0][0], min(shape[1] for shape in found), min(shape[2] for shape in found),
+                              max(shape[3] for shape in found), max(shape[4] for shape in found))]
+            else:
+                found = []
+            if not found:
+                unjudged.append(f"{name}: no shape for pin {pin} of {instance}")
+            shapes += found
+        vias = via_points(net["wiring"], units)
         for layer, tapered, length, ends in segments(net["wiring"], units):
             lengths[layer] += length
             on_rule = net["rule"] == args.rule and not tapered and layer in rule
@@ -220,36 +296,51 @@ def main():
             if layer in CLOCK_LAYERS and on_rule:
                 widths.add(width)
                 continue
-            near_pins = all(any(abs(x - ax) + abs(y - ay) <= args.access for ax, ay in anchors) for x, y in ends)
-            if near_pins or length <= args.landing:
+            reach = landing.get(layer, 0.0)
+            if any(all(x1 - reach - 1e-6 <= x <= x2 + reach + 1e-6 and y1 - reach - 1e-6 <= y <= y2 + reach + 1e-6
+                       for x, y in ends) for _, x1, y1, x2, y2 in shapes):
                 access += length
                 continue
+            # a via on the clock layers needs the same landing
+            if length <= reach + 1e-6 and any(point in vias for point in ends):
+                via_landings += length
+                continue
+            off_rule += length
+            pieces.append(f"{name:<40} {layer:<8} {length:>8.2f} {width:>6g}  ({ends[0][0]:.2f}, {ends[0][1]:.2f}) "
+                          f"to ({ends[1][0]:.2f}, {ends[1][1]:.2f})")
             failures.append(f"{name}: {length:.2f} um on {layer} at {width} um from ({ends[0][0]:.2f}, {ends[0][1]:.2f}), "
                             "outside the clock layers or rule")
             failing.add(name)
+            failing_pieces.append(f"{name} {layer} {ends[0][0]:.3f} {ends[0][1]:.3f} {ends[1][0]:.3f} {ends[1][1]:.3f}")
         if net["rule"] != args.rule:
             failures.append(f"{name}: carries rule {net['rule']}, not {args.rule}")
         if not net["wiring"]:
             failures.append(f"{name}: not routed")
         excepted_total += access
+        off_rule_total += off_rule
         for layer, length in lengths.items():
             totals[layer] += length
-        if net["wiring"] and not widths:
+        if net["wiring"] and not widths and not off_rule:
             access_only.append(name)
         spaced = sorted({spacing[layer] for layer in CLOCK_LAYERS if lengths[layer] > 0 and spacing.get(layer)})
         lines.append(f"{name:<40} {str(net['rule']):<10} " + " ".join(f"{lengths[layer]:>10.1f}" for layer in minimum)
-                     + f" {access:>10.2f} {','.join(f'{width:g}' for width in sorted(widths)):>18}"
+                     + f" {access:>10.2f} {off_rule:>11.2f} {','.join(f'{width:g}' for width in sorted(widths)):>18}"
                      + f" {','.join(f'{value:g}' for value in spaced):>10}")
     lines.append(f"{'total':<40} {'':<10} " + " ".join(f"{totals[layer]:>10.1f}" for layer in minimum)
-                 + f" {excepted_total:>10.2f}")
+                 + f" {excepted_total:>10.2f} {off_rule_total:>11.2f}")
 
     # state the exceptions
     upper_total = sum(totals[layer] for layer in CLOCK_LAYERS)
     lines += ["", f"{len(upper)} clock nets above the leaf buffers, {sum(totals.values()):.1f} um of wire, "
               f"{upper_total:.1f} um of it on {' and '.join(CLOCK_LAYERS)} under {args.rule}."]
-    lines.append(f"Wire below Metal4, or at the default width, is excepted as pin access where both its ends lie "
-                 f"within {args.access} um of a pin of the net (cell origin or port), as is every via with its "
-                 f"landing pieces of at most {args.landing} um. That is {excepted_total:.1f} um in all.")
+    lines.append("Wire below Metal4, or at the default width, counts as pin access only where both its ends lie "
+                 "within the outline of a pin of the net grown by the layer's via landing (minimum area over minimum width: "
+                 + ", ".join(f"{layer} {landing[layer]:.3f} um" for layer in minimum if landing[layer] > 0)
+                 + f"). That is {excepted_total:.1f} um in all. Pieces no longer than the landing at a via of the net "
+                 f"count as that via's landing, {via_landings:.2f} um in all. {off_rule_total:.2f} um lies off the rule.")
+    if pieces:
+        lines += ["", f"Pieces off the rule ({len(pieces)}):",
+                  f"{'net':<40} {'layer':<8} {'um':>8} {'width':>6}  ends"] + pieces + [""]
     if access_only:
         lines.append(f"Nets short enough to lie wholly within pin access, with no wire on {' or '.join(CLOCK_LAYERS)} "
                      f"({len(access_only)}): {', '.join(access_only)}.")
@@ -264,6 +355,9 @@ def main():
     if args.failing_nets:
         with open(args.failing_nets, "w") as listing:
             listing.write("".join(f"{name}\n" for name in sorted(failing)))
+    if args.failing_pieces:
+        with open(args.failing_pieces, "w") as listing:
+            listing.write("".join(f"{piece}\n" for piece in failing_pieces))
     print(f"clock routing: {len(upper)} nets above the leaves, report {args.report}")
     if faults:
         for fault in faults[:20]:
