@@ -152,17 +152,23 @@ proc remove_cfg_delay {} {
 
 # Route again the upper clock nets that left their rule
 # Where the rule's double spacing does not fit, as in the die margin beside
-# a macro column, the router lays a piece at the default width. Such a net
+# a macro column or beside another clock net's pin, the router lays a piece
+# at the default width or reaches a pin from a track farther off. Such a net
 # loses its wire and is routed again, with the nets around it in place. The
-# clock-routing check of the final layout reads the same DEF.
+# router repeats itself on the same places, so from the second round on the
+# cell at each piece moves along its row, three sites to one side, then
+# three to the other and so on, and its nets are routed again. The clock-routing check
+# of the final layout reads the same DEF.
 proc reroute_clock_exceptions {rounds} {
+  set site [[lindex [$::block getRows] 0] getSite]
+  set step [$site getWidth]
   for {set round 0} {$round < $rounds} {incr round} {
     set def $::report_dir/clock_check.def
     write_def $def
-    file delete $::report_dir/clock_check_nets.txt
+    file delete $::report_dir/clock_check_nets.txt $::report_dir/clock_check_pieces.txt
     set status [catch {exec [flow_env PYTHON] flow/check_clock_routing.py --def $def --tech-lef [flow_env TECH_LEF] \
       --cell-lef [flow_env SC_LEF] --report $::report_dir/clock_check.txt \
-      --failing-nets $::report_dir/clock_check_nets.txt} output options]
+      --failing-nets $::report_dir/clock_check_nets.txt --failing-pieces $::report_dir/clock_check_pieces.txt} output options]
     if {$status && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
         && [lindex [dict get $options -errorcode] 2] != 1} {
       error "flow: the clock-routing check could not judge the layout: $output"
@@ -175,8 +181,25 @@ proc reroute_clock_exceptions {rounds} {
       log_step "clock nets above the leaves all keep their rule"
       return 0
     }
-    foreach name $names {
-      odb::dbWire_destroy [[$::block findNet $name] getWire]
+    set nets [lmap name $names { $::block findNet $name }]
+    if {$round > 0} {
+      set moved [move_piece_cells $::report_dir/clock_check_pieces.txt \
+        [expr {($round % 2 ? 1 : -1) * $round * 3 * $step}]]
+      detailed_placement
+      foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+            lappend nets $net
+          }
+        }
+      }
+      log_step "round $round: [llength $moved] cells at the pieces moved along their rows"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     log_step "round $round: [llength $names] clock nets routed again: [join $names {, }]"
     global_route -start_incremental
@@ -186,4 +209,41 @@ proc reroute_clock_exceptions {rounds} {
   # Leave what is left to the clock-routing check of the final layout
   log_step "clock nets still off their rule after $rounds rounds, listed in $::report_dir/clock_check.txt"
   return [llength $names]
+}
+
+# Move the cell nearest each piece along its row
+# The cell is the one of the net whose pin lies closest to the piece. A
+# macro or a port stays where it is.
+proc move_piece_cells {file offset} {
+  set listing [open $file]
+  set lines [split [string trim [read $listing]] "\n"]
+  close $listing
+  set dbu [$::block getDbUnitsPerMicron]
+  set moved {}
+  foreach line $lines {
+    lassign $line name layer x1 y1 x2 y2
+    set x [expr {round(($x1 + $x2) / 2 * $dbu)}]
+    set y [expr {round(($y1 + $y2) / 2 * $dbu)}]
+    set nearest ""
+    set nearest_distance 0
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq "" || $nearest in $moved} {
+      continue
+    }
+    lassign [$nearest getLocation] cell_x cell_y
+    $nearest setLocation [expr {$cell_x + $offset}] $cell_y
+    lappend moved $nearest
+  }
+  return $moved
 }

@@ -31,12 +31,16 @@ log_step "$released fences released"
 # macro between them with a slew of 2 ns. The builder still joins such
 # registers where the placer put a macro's read registers in the channel of
 # another.
+# The tree is built of drive-4 cells and up. The input and output pins of
+# the drive-1 and drive-2 buffers and inverters lie under 1 um apart, so two
+# nets under the clock rule's double spacing could not both rise from them,
+# and the router took 73 um of Metal2 and Metal3 jogs to other tracks.
 set leaf_slew 0.2
 set skew_limit 0.15
 set cluster_span 100
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_span -max_slew $leaf_slew \
-  -max_skew $skew_limit -apply_ndr none
+  -max_skew $skew_limit -apply_ndr none -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 log_step "clock tree built"
 
 # Balance each macro's skew group

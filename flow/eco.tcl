@@ -77,7 +77,7 @@ proc repair_and_route {margin} {
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
-  reroute_clock_exceptions 3
+  reroute_clock_exceptions 5
 }
 
 # Time the routed wires

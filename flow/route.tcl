@@ -42,7 +42,7 @@ global_connect
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
 remove_fillers
-reroute_clock_exceptions 3
+reroute_clock_exceptions 5
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set antenna_count [check_antennas -report_file $report_dir/route_antennas.txt]
