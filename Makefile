@@ -169,7 +169,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key | $(LOG_DIR)
 	@$(FLOW_SETTINGS) FLOW_DB=$(BUILD_DIR)/3_scan.odb $(call pnr_run,flow/place.tcl,$(LOG_DIR)/4_place.log)
 
 $(BUILD_DIR)/stitch.key: $(BUILD_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ --files flow/scan_stitch.tcl flow/check_place.tcl $(FLOW_COMMON) $(BUILD_DIR)/4_place.odb \
+	@$(STAMP) $@ --files flow/scan_stitch.tcl flow/spares.tcl flow/check_place.tcl $(FLOW_COMMON) $(BUILD_DIR)/4_place.odb \
 		$(BUILD_DIR)/synchronizers.txt --values "$(FLOW_SETTINGS)"
 
 $(BUILD_DIR)/5_stitch.odb: $(BUILD_DIR)/stitch.key | $(LOG_DIR)

@@ -218,6 +218,7 @@ foreach chain $chains {
 close $report
 global_connect
 
+source flow/spares.tcl
 source flow/check_place.tcl
 
 write_db $out_dir/5_stitch.odb
