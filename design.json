@@ -70,7 +70,10 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=wide",
+      "+test=scr_long",
+      "+test=timers"
     ]
   },
   "spec": "doc/spec.rst",

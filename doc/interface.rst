@@ -391,7 +391,7 @@ When the array is free, the scheduler starts, in this order of priority:
 2. the saved (preempted) job,
 3. the job at the head of the normal queue.
 
-A gap job whose window closes before it starts is removed with status MISSED. A queued gap job whose anchor_time has passed (tmr_time after anchor_time, within half a wrap) while its anchor is not latched is removed with status MISSED in the same way and is never started. This happens to a descriptor queued after tmr_time first shows its anchor_time. A gap job is never preempted. A second gap window that opens while a gap job runs waits for it.
+A gap job whose window closes before it starts is removed with status MISSED. If you queue a gap descriptor outside its window when (tmr_time - win_end) mod 1,036,800 is below 518,400, the window has closed and the job is removed with status MISSED without starting. When that difference is 518,400 or more, the job waits in the queue for its window to open. A queued gap job whose anchor_time has passed (tmr_time after anchor_time, within half a wrap) while its anchor is not latched is removed with status MISSED in the same way and is never started. This happens to a descriptor queued after tmr_time first shows its anchor_time. A gap job is never preempted. A second gap window that opens while a gap job runs waits for it.
 
 Start and periods
 ~~~~~~~~~~~~~~~~~

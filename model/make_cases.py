@@ -1199,6 +1199,248 @@ def run_reset(kind):
     return case
 
 
+def tied_peaks(expected, job_id, *indices):
+    """The first entries of a job's DONE report are the given indices, with equal values."""
+    for words, _, _ in expected:
+        if words[0] & 0xFF == job_id and (words[0] >> 12) & 0xF == m.DONE:
+            top = [(w & 0xFFFFFF, (w >> 32) & 0x1FFF) for w in words[1:len(indices) + 1]]
+            return [i for _, i in top] == list(indices) and len({v for v, _ in top}) == 1
+    return False
+
+
+def run_wide():
+    case = Case("wide", seed=43, length=830_000)
+    # The slot and subframe ticks meet at the frame start in cycle 9,000.
+    case.timer(3 * m.FRAME_CHIPS - 300)
+    table = random_table(case.rng)
+    tick = case_tick(case, 1, m.SUBFRAME_CHIPS)
+
+    # SYNC-DL over 6,144 positions at G = 1, from the subframe's anchor
+    first_sample = 11
+    anchor_first = -(-(tick - first_sample) // TDSCDMA_INTERVAL) * TDSCDMA_INTERVAL + first_sample
+    anchor_half_chip = (anchor_first + 30 * case.tmr_start) // 45
+    sync_position = 6050
+    td = TdCell(syncdl=21, midamble=9, offset=(anchor_half_chip + sync_position - 1792) % 12_800, table=table)
+    case.samples(first_sample, TDSCDMA_INTERVAL, td, noise=18.0)
+    bring_up(case, table)
+    case.at(tick + 600)
+    case.note(1)
+    case.send(1, m.SYNCDL, positions=6144, periods=1, offset=0, region=0, shift=5, codes=1, code_first=21)
+    case.wait_report(1)
+    read_pass(case, m.SYNCDL, 6144, codes=1)
+
+    # step 1 over 6,144 positions and two periods at the WCDMA rate
+    slot_offset = 700
+    wcdma = SlotPsc(slot_offset, case.rng, paths=((5, 0.4),))
+    wcdma_start = 310_000 - 310_000 % WCDMA_INTERVAL + 7
+    case.samples(wcdma_start, WCDMA_INTERVAL, wcdma)
+    tick2 = slot_tick_cycle(case, wcdma_start + 100)
+    case.before.append(((1, m.DONE), tick2))
+    case.at(tick2 + 600)
+    case.note(2)
+    case.send(2, m.PSC, positions=6144, periods=2, offset=0, region=0, shift=6)
+    case.wait_report(2)
+    read_pass(case, m.PSC, 6144)
+
+    # the same period with the samples held back for one slot once its first batch has started
+    # The batches then catch up with capture and wait at the batch gate until the samples come
+    # back. A pause of exactly one slot keeps the slot pattern of the samples in place.
+    tick3 = slot_tick_cycle(case, tick2 + 250_000)
+    case.before.append(((2, m.DONE), tick3))
+    gate = samples_ready(case, tick3, 0, m.PERIOD_GATE_CAP - 1)
+    pause = gate + 1000
+    pause += (7 - pause) % WCDMA_INTERVAL
+    case.stop_samples(pause)
+    case.samples(pause + SLOT_CYCLES, WCDMA_INTERVAL, wcdma)
+    last_gate = samples_ready(case, tick3, 0, 255 * m.LANES + m.LANES + 2 * 256 + 2)
+    expected_pass = last_gate - gate + 256
+    case.at(tick3 + 600)
+    case.note(3)
+    case.send(3, m.PSC, positions=6144, periods=1, offset=0, region=0, shift=6)
+    case.wait_report(3)
+    # The count runs from the first batch, at the period gate, to the end of the last, which starts
+    # at its batch gate. The range leaves 60 cycles for the start latencies after each gate.
+    case.read(m.REG_PASS_CYCLES, expected_pass - 60, mask=expected_pass + 60, mode=READ_RANGE)
+    finish(case)
+    case.checks.append(lambda expected: peak_index(expected, 1) == sync_position)
+    for job_id in (2, 3):
+        case.checks.append(lambda expected, job_id=job_id: tied_peaks(expected, job_id, slot_offset,
+                                                                      slot_offset + 5120))
+    return case
+
+
+def scrambling_phase(case, cycle, frame_offset):
+    """Chip of the cell's scrambling code at the anchor of the latest slot tick before cycle."""
+    return m.SLOT_CHIPS * ((slot_number(case, cycle) - frame_offset // 5120) % 15)
+
+
+def run_scr_long():
+    case = Case("scr_long", seed=59, length=520_000)
+    case.timer(70 * m.SLOT_CHIPS - 300)
+    table = random_table(case.rng)
+    tick = slot_tick_cycle(case, 1)
+    # The cell's frame starts one slot after this tick, so the second period wraps its phase to chip 0.
+    tau = 400
+    frame_offset = 5120 * ((slot_number(case, tick) + 1) % 15) + tau
+    cell = WcdmaCell(group=29, code=5, frame_offset=frame_offset, table=table)
+    case.samples(7, WCDMA_INTERVAL, cell, noise=18.0)
+    bring_up(case, table)
+
+    # the largest SCR job, two periods of 256 batches
+    case.at(tick + 600)
+    case.note(1)
+    phase = scrambling_phase(case, tick + 600, frame_offset)
+    assert phase == m.FRAME_CHIPS - m.SLOT_CHIPS
+    case.send(1, m.SCR, positions=768, periods=2, offset=tau - 300, region=0, shift=6, group=29, phase=phase)
+    case.wait_report(1)
+    read_pass(case, m.SCR, 768)
+
+    # a long SCR job preempted at the gate of its second period, resumed on a later slot's phase
+    # Every latency profile has ended the first period and not started the second when the window
+    # opens, so the batches that keep their energies do not depend on open timing.
+    tick2 = slot_tick_cycle(case, tick + 180_000)
+    case.before.append(((1, m.DONE), tick2))
+    case.at(tick2 + 600)
+    case.note(2)
+    phase = scrambling_phase(case, tick2 + 600, frame_offset)
+    case.send(2, m.SCR, positions=600, periods=2, offset=tau - 300, region=0, shift=6, group=29, phase=phase)
+    open3 = case_tick(case, tick2 + 75_000, 1)
+    case.send(3, m.PSC, positions=64, periods=1, offset=0, region=5000, shift=6, **gap_fields(case, open3, 1))
+    case.at(open3 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.read(m.REG_STATUS, 0x300, mask=0x300)
+    case.wait_report(3)
+    case.wait_report(2)
+    read_pass(case, m.SCR, 600)
+    finish(case)
+    case.checks.append(lambda expected: peak_index(expected, 1) == 8 * 300 + 5)
+    case.checks.append(lambda expected: peak_index(expected, 2) == 8 * 300 + 5)
+    return case
+
+
+def timer_descriptors(now):
+    """(job_id, win_start, win_end, anchor_time, status) at the bounds of the timer-field rules.
+
+    Legal descriptors have their anchor time 900 chips or more behind now, so they end MISSED
+    as soon as they are queued. The others are BAD."""
+    top = m.TMR_MOD - 1
+    half = m.TMR_HALF
+    past = (now - 2000) % m.TMR_MOD
+    cases = [
+        # each field at its largest value and one above
+        (1, top, 999, past, m.MISSED), (2, top + 1, 999, past, m.BAD),
+        (3, top - 1000, top, past, m.MISSED), (4, top - 1000, top + 1, past, m.BAD),
+        (5, 500, 1000, top, m.MISSED), (6, 500, 1000, top + 1, m.BAD),
+        (7, (1 << 20) - 1, 999, past, m.BAD),
+    ]
+    # win_end after win_start, by a raw difference of either sign
+    end = (past + 5000) % m.TMR_MOD
+    for n, (window, status) in enumerate(((1, m.MISSED), (0, m.BAD), (m.TMR_MOD - 1, m.BAD),
+                                          (half - 1, m.MISSED), (half, m.BAD), (half + 1, m.BAD))):
+        cases.append((10 + n, (end - window) % m.TMR_MOD, end, past, status))
+    end = 600_000
+    for n, (window, status) in enumerate(((half - 1, m.MISSED), (half, m.BAD), (half + 1, m.BAD))):
+        cases.append((20 + n, end - window, end, 550_000, status))
+    # anchor_time before win_end, by a raw difference of either sign
+    for n, (lead, status) in enumerate(((1, m.MISSED), (0, m.BAD), (m.TMR_MOD - 1, m.BAD),
+                                        (half - 1, m.MISSED), (half, m.BAD), (half + 1, m.BAD))):
+        end = (past + lead) % m.TMR_MOD
+        cases.append((30 + n, (end - 100) % m.TMR_MOD, end, past, status))
+    for n, (lead, status) in enumerate(((half - 1, m.MISSED), (half, m.BAD), (half + 1, m.BAD))):
+        end = 100 + lead
+        cases.append((40 + n, end - 100, end, 100, status))
+    for job_id, start, end, anchor, status in cases:
+        fields = (start, end, anchor)
+        legal = all(v < m.TMR_MOD for v in fields)
+        legal = legal and 0 < (end - start) % m.TMR_MOD < half and 0 < (end - anchor) % m.TMR_MOD < half
+        assert legal == (status == m.MISSED), job_id
+        if legal:
+            assert 900 <= (now - anchor) % m.TMR_MOD < half - 20_000, job_id
+    return cases
+
+
+def run_timers():
+    case = Case("timers", seed=61, length=135_000)
+    # The timer wraps to 0 in cycle 3,000, which is also a slot tick.
+    case.timer(m.TMR_MOD - 100)
+    slot_offset = 1234
+    case.samples(7, WCDMA_INTERVAL, SlotPsc(slot_offset, case.rng))
+    bring_up(case)
+
+    # gap descriptors at the bounds of the timer-field rules
+    start = 36_000
+    case.at(start)
+    case.note(1)
+    now = timer_value(case, start)
+    for job_id, win_start, win_end, anchor_time, status in timer_descriptors(now):
+        case.send(job_id, m.PSC, positions=4, periods=1, offset=0, region=0, shift=6, gap=1,
+                  win_start=win_start, win_end=win_end, anchor_time=anchor_time)
+        if status == m.MISSED:
+            case.wait_report(job_id, m.MISSED)
+
+    # a normal job ignores its timer fields
+    case.note(2)
+    case.send(50, m.PSC, positions=32, periods=1, offset=slot_offset - 16, region=100, shift=6,
+              win_start=m.TMR_MOD, win_end=m.TMR_MOD, anchor_time=m.TMR_MOD)
+    case.wait_report(50)
+
+    # gap jobs with a window and an anchor lead of nearly half a wrap
+    # A job queued outside its window must find win_end at most half a wrap ahead, or it ends
+    # MISSED. Job 51, whose window is half a wrap less one chip, is therefore queued inside it,
+    # and job 52 is queued 200 chips before its anchor_time, which leads win_end by half a wrap
+    # less 301 chips. Job 52's anchor lies before its window and is latched while the job waits in
+    # the queue.
+    case.note(3)
+    case.notes_allowed = ("gap job 51 queued inside its window",)
+    now = timer_value(case, 45_000)
+    case.at(45_000)
+    win_start = now - 40
+    case.send(51, m.PSC, positions=64, periods=1, offset=0, region=200, shift=6, gap=1,
+              win_start=win_start, win_end=win_start + m.TMR_HALF - 1, anchor_time=now + 100)
+    case.wait_report(51)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    now = timer_value(case, 66_000)
+    case.at(66_000)
+    anchor_time = now + 200
+    case.send(52, m.PSC, positions=64, periods=1, offset=0, region=300, shift=6, gap=1,
+              win_start=anchor_time + 200, win_end=anchor_time + m.TMR_HALF - 301, anchor_time=anchor_time)
+    case.wait_report(52)
+
+    # gap jobs queued outside their window, at the bound of half a wrap after win_end
+    # Each descriptor is sent 12 cycles into a timer step, so that the scheduler and the model
+    # compare the same timer value. Jobs 60 and 62 wait in the gap queue for their window,
+    # which opens 100 chips later, and job 61 ends MISSED.
+    case.note(4)
+    for job_id, cycle, since_end in ((60, 84_012, m.TMR_HALF), (61, 99_912, m.TMR_HALF - 1),
+                                     (62, 100_812, m.TMR_HALF + 1)):
+        now = timer_value(case, cycle)
+        win_start = (now + 100) % m.TMR_MOD
+        case.at(cycle)
+        case.send(job_id, m.PSC, positions=64, periods=1, offset=0, region=400, shift=6, gap=1,
+                  win_start=win_start, win_end=(now - since_end) % m.TMR_MOD,
+                  anchor_time=(win_start + 10) % m.TMR_MOD)
+        if job_id != 61:
+            case.at(cycle + 1000)
+            case.read(m.REG_STATUS, 0x10, mask=0x130)
+            case.wait_report(job_id)
+
+    # a window of two slots queued more than half a wrap less two slots before it opens
+    case.note(5)
+    now = timer_value(case, 117_012)
+    win_start = (now + m.TMR_HALF - 2 * m.SLOT_CHIPS + 1000) % m.TMR_MOD
+    case.at(117_012)
+    case.send(63, m.PSC, positions=64, periods=1, offset=0, region=400, shift=6, gap=1,
+              win_start=win_start, win_end=(win_start + 2 * m.SLOT_CHIPS) % m.TMR_MOD,
+              anchor_time=(win_start + 10) % m.TMR_MOD)
+    finish(case)
+
+    # end each job before the next descriptor
+    case.before += [((60, m.DONE), 99_912), ((61, m.MISSED), 100_812), ((62, m.DONE), 117_012),
+                    ((63, m.MISSED), 118_012)]
+    case.checks.append(lambda expected: peak_index(expected, 50) == 16)
+    return case
+
+
 def repeating_psc(rng, length, burst, psc_amp=10.0, noise=14.0):
     """One PSC burst in noise, from sample 'burst' (even) of a block of samples."""
     chips = np.zeros(length // 2, dtype=complex)
@@ -1261,6 +1503,9 @@ RUNS = {
     "reset_core": lambda: run_reset("core"),
     "reset_cfg": lambda: run_reset("cfg"),
     "reset_both": lambda: run_reset("both"),
+    "wide": run_wide,
+    "scr_long": run_scr_long,
+    "timers": run_timers,
     "smpwrap": run_smpwrap,
 }
 

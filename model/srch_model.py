@@ -12,7 +12,9 @@ SMP_MOD = 12_582_912
 SMP_HALF = SMP_MOD // 2
 RING_SAMPLES = 6144
 OVERRUN_MARGIN = 6080
+PERIOD_GATE_CAP = 6016
 TMR_MOD = 1_036_800
+TMR_HALF = TMR_MOD // 2
 SLOT_CHIPS = 2560
 SUBFRAME_CHIPS = 19_200
 FRAME_CHIPS = 38_400
@@ -256,7 +258,17 @@ class Descriptor:
                 return True
         if self.kind == SSC and self.positions != 1:
             return True
+        if self.gap and self.timer_fields_bad():
+            return True
         return self.region + self.positions * g > ENERGIES
+
+    def timer_fields_bad(self):
+        fields = (self.win_start, self.win_end, self.anchor_time)
+        if any(value >= TMR_MOD for value in fields):
+            return True
+        window = (self.win_end - self.win_start) % TMR_MOD
+        lead = (self.win_end - self.anchor_time) % TMR_MOD
+        return not (0 < window < TMR_HALF and 0 < lead < TMR_HALF)
 
     def header(self, status, entries=0):
         return header_word(self.job_id, self.kind, self.gap, status, entries)
@@ -475,7 +487,8 @@ class Profile:
     The case generator runs every scenario under several profiles and keeps only reports that
     all of them agree on, so that no expected report depends on a cycle count the interface
     does not fix. The "batch" rule starts each batch once its own samples are captured, the
-    "period" rule waits for the whole period's samples before its first batch.
+    "period" rule holds the first batch of a period at the period gate, which waits for the whole
+    period's samples up to the cap of PERIOD_GATE_CAP.
     """
 
     RANGES = {
@@ -487,7 +500,7 @@ class Profile:
         "resume": (1, 40),
         "capture": (1, 6),
         "setup": (0, 4),
-        "setup_scr": (0, 1000),
+        "setup_scr": (0, 438),
         "commit": (LANES, LANES + 40),
         "update": (960, 4000),
         "readout": (2, 60),
@@ -760,7 +773,18 @@ class Sim:
         # The anchor is latched only when tmr_time changes to anchor_time while the job is queued,
         # so such a job can never start. It ends MISSED whether or not its window is open.
         since_anchor = (tmr - d.anchor_time) % TMR_MOD
-        if 0 < since_anchor < TMR_MOD // 2:
+        if 0 < since_anchor < TMR_HALF:
+            self.missed(job)
+            return
+
+        # end a job whose window has closed
+        # The window counts as closed for half a wrap from win_end. The scheduler compares the timer
+        # of a few cycles before the decision, so a job queued as the timer steps across either end
+        # of that span may go either way, and cases avoid it.
+        closed = {(self.t.timer_at(cycle) - d.win_end) % TMR_MOD < TMR_HALF for cycle in (now - 12, now + 4)}
+        if len(closed) > 1:
+            self.note("gap job %d queued as the timer enters or leaves its closed span" % d.job_id)
+        if (tmr - d.win_end) % TMR_MOD < TMR_HALF:
             self.missed(job)
             return
 
@@ -919,8 +943,10 @@ class Sim:
         first = job.base + job.b * d.per_batch
         npos = min(d.per_batch, d.positions - job.b * d.per_batch)
         latency = self.p.draw("capture")
-        if self.p.policy == "period" and (job.b == 0 or job.rebased):
-            threshold = job.base + d.positions + 2 * d.L + 2
+        opening = job.b == 0 or job.rebased
+        if self.p.policy == "period" and opening:
+            span = min(d.positions + d.per_batch + 2 * d.L + 2, PERIOD_GATE_CAP)
+            threshold = job.base + span - 1
         else:
             threshold = first + d.per_batch + 2 * d.L + 2
         job.rebased = False
@@ -929,7 +955,13 @@ class Sim:
             if job.sample_epoch == len(self.t.epochs) - 1:
                 self.note("job %d waits for samples beyond the stimulus" % d.job_id)
             return
-        setup = self.p.draw("setup_scr" if d.kind == SCR else "setup")
+
+        # move the scrambling-code generators to a new phase
+        # Only the first batch of a period, or the first after a resume, starts from a new phase.
+        # The later batches of the period reuse it and wait no longer than other batches.
+        setup = self.p.draw("setup")
+        if d.kind == SCR and opening:
+            setup += self.p.draw("setup_scr")
         start = max(time, ready) + setup
         self.at(start, self.batch_start, job, job.epoch, first, npos)
 
