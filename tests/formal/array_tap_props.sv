@@ -12,6 +12,7 @@ module array_tap_props #(
   input logic                  bat_valid,
   input logic [2:0]            bat_type,
   input logic [5:0]            bat_codes,
+  input logic [4:0]            bat_code_first,
   input logic [5:0]            bat_npos,
 
   input logic                  next_valid,
@@ -19,6 +20,7 @@ module array_tap_props #(
   input logic [1:0]            next_age,
   input logic [2:0]            next_type,
   input logic [5:0]            next_codes,
+  input logic [4:0]            next_code_first,
   input logic [5:0]            next_npos,
   input logic [5:0]            next_g,
   input logic [5:0]            next_count,
@@ -44,61 +46,10 @@ module array_tap_props #(
   input logic [5:0]            drain_count
 );
 
-  import srch_pkg::*;
+  import code_sets::*;
 
   localparam int GROUP_LANES = 4;
-  localparam int SELECT = size_index(SIZE);
-
-  // code-set sizes in the array's order
-  function automatic bit size_allowed(input int g);
-    return (g <= LANES) && (g <= 32) && ((LANES % g == 0) || (g == 8) || (g == 16));
-  endfunction
-
-  function automatic int size_value(input int index);
-    int count;
-    int result;
-    count = 0;
-    result = 1;
-    for (int g = 1; g <= 32; g++) begin
-      if (size_allowed(g)) begin
-        if (count == index) begin
-          result = g;
-        end
-        count++;
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic int size_index(input int g);
-    int result;
-    result = 0;
-    for (int d = 0; d < SIZES; d++) begin
-      if (size_value(d) == g) begin
-        result = d;
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [5:0] set_size(input logic [2:0] kind, input logic [5:0] codes);
-    case (kind)
-      TYPE_PSC: return 6'd1;
-      TYPE_SSC: return 6'(SSC_CODES);
-      TYPE_SCR: return 6'(SCR_CODES);
-      default: return codes;
-    endcase
-  endfunction
-
-  // a command as the scheduler issues it
-  function automatic bit command_legal(input logic [2:0] kind, input logic [5:0] codes, input logic [5:0] npos);
-    logic [5:0] g;
-    g = set_size(kind, codes);
-    if (kind > TYPE_MIDAMBLE || g == '0 || int'(g) > LANES || (kind > TYPE_SCR && (LANES % int'(g)) != 0)) begin
-      return 1'b0;
-    end
-    return npos != '0 && int'(npos) <= LANES / int'(g);
-  endfunction
+  localparam int SELECT = size_select(SIZE);
 
   // hold reset in the first cycle
   logic started = 1'b0;
@@ -114,11 +65,10 @@ module array_tap_props #(
   end
 
   // limit commands to legal ones
-  // The scheduler issues only code-set sizes that its descriptor check passed, and at most
-  // LANES / G positions a batch.
+  // The scheduler proof sched_command shows that every command the scheduler offers is legal.
   always_comb begin
     if (bat_valid) begin
-      assume (command_legal(bat_type, bat_codes, bat_npos));
+      assume (command_legal(bat_type, bat_codes, bat_code_first, bat_npos));
     end
   end
 
@@ -167,10 +117,13 @@ module array_tap_props #(
   // check the invariants
   always_comb begin
     if (started && rst_n) begin
+      // the array's sizes are the table's
+      assert (LANES == TABLE_LANES && SIZES == SIZE_COUNT && SELECT >= 0);
+
       // the command pipeline has settled when the batch may be armed
       assert (!next_ok || next_age == 2'd3);
       if (next_valid) begin
-        assert (command_legal(next_type, next_codes, next_npos));
+        assert (command_legal(next_type, next_codes, next_code_first, next_npos));
       end
       if (next_age >= 2'd1) begin
         assert (next_g == set_size(next_type, next_codes));
@@ -178,7 +131,7 @@ module array_tap_props #(
       if (next_age >= 2'd2) begin
         assert (next_count == 6'(next_npos * next_g));
         for (int d = 0; d < SIZES; d++) begin
-          assert (next_gsel[d] == (next_g == 6'(size_value(d))));
+          assert (next_gsel[d] == (next_g == SIZE_ORDER[d]));
         end
       end
       if (next_age == 2'd3) begin
@@ -238,12 +191,14 @@ bind srch_array array_tap_props #(.LANES(LANES), .GROUPS(GROUPS), .SIZES(SIZES))
   .bat_valid(bat_valid),
   .bat_type(bat_type),
   .bat_codes(bat_codes),
+  .bat_code_first(bat_code_first),
   .bat_npos(bat_npos),
   .next_valid(next_valid),
   .next_ok(next_ok),
   .next_age(next_age),
   .next_type(next_type),
   .next_codes(next_codes),
+  .next_code_first(next_code_first),
   .next_npos(next_npos),
   .next_g(next_g),
   .next_count(next_count),

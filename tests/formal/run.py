@@ -17,7 +17,7 @@ BUILD = ROOT / "build" / "formal"
 TIME_LIMIT = 600
 
 # Each proof must end PROVEN by k-induction.
-PROOFS = ["sched_phase", "array_tap"]
+PROOFS = ["sched_phase", "sched_command", "sched_preempt", "array_tap"]
 
 # Each broken copy, of the RTL or of a checker, must be refused with a counterexample.
 BROKEN = {
@@ -35,12 +35,47 @@ BROKEN = {
         "old": "        ISS_OFFER: begin\n          if (bat_ready) begin\n",
         "new": "        ISS_OFFER: begin\n          issue_phase <= issue_phase + 16'd1;\n          if (bat_ready) begin\n",
     },
+    "sched_command_midamble_end": {
+        "proof": "sched_command",
+        "file": "rtl/srch_sched.sv",
+        "about": "the descriptor check lets a midamble set end at code 32, the SYNC-DL end",
+        "old": "(7'(desc_code_first) + 7'(desc_codes) > 7'(MIDAMBLE_CODES))",
+        "new": "(7'(desc_code_first) + 7'(desc_codes) > 7'(SYNCDL_CODES))",
+    },
+    "sched_command_uncapped": {
+        "proof": "sched_command",
+        "file": "rtl/srch_sched.sv",
+        "about": "a batch takes all remaining positions, not at most LANES / G",
+        "old": "issue_npos <= issue_remaining < 13'(run_lanes) ? issue_remaining[5:0] : run_lanes;",
+        "new": "issue_npos <= issue_remaining[5:0];",
+    },
+    "sched_command_table": {
+        "proof": "sched_command",
+        "file": "tests/formal/code_sets.sv",
+        "about": "a code-set table without the midamble size 12, which the scheduler accepts",
+        "old": "MIDAMBLE_SIZES [7] = '{1, 2, 3, 4, 6, 8, 12};",
+        "new": "MIDAMBLE_SIZES [6] = '{1, 2, 3, 4, 6, 8};",
+    },
+    "sched_preempt_wrap": {
+        "proof": "sched_preempt",
+        "file": "rtl/srch_sched.sv",
+        "about": "the gap wait counter steps past 65,535 and wraps to 0",
+        "old": "        end else if (gap_wait[i] != '1) begin\n          gap_wait[i] <= gap_wait[i] + 16'd1;\n",
+        "new": "        end else begin\n          gap_wait[i] <= gap_wait[i] + 16'd1;\n",
+    },
     "array_tap_used_size": {
         "proof": "array_tap",
         "file": "tests/formal/array_tap_props.sv",
         "about": "the wrong tap under G = 12, whose second position lanes 12 to 23 take",
         "old": "  parameter int SIZE = 16\n",
         "new": "  parameter int SIZE = 12\n",
+    },
+    "array_tap_table": {
+        "proof": "array_tap",
+        "file": "tests/formal/code_sets.sv",
+        "about": "a code-set table that lists SYNC-DL G = 16 in place of 24",
+        "old": "SYNCDL_SIZES [8] = '{1, 2, 3, 4, 6, 8, 12, 24};",
+        "new": "SYNCDL_SIZES [8] = '{1, 2, 3, 4, 6, 8, 12, 16};",
     },
     "array_tap_no_tail": {
         "proof": "array_tap",
@@ -122,18 +157,22 @@ def refuse(name, case):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Run the scheduler and array proofs and their broken inputs.")
     parser.add_argument("names", nargs="*", help="proofs or broken inputs to run (default: all)")
+    parser.add_argument("--out", type=Path, default=BUILD, help="folder for work folders and logs (default: build/formal)")
     args = parser.parse_args()
 
-    if shutil.which("sby") is None or shutil.which("yosys") is None:
-        print("sby or yosys is not on PATH")
+    missing = [tool for tool in ("sby", "yosys", "z3", "yices-smt2") if shutil.which(tool) is None]
+    if missing:
+        print("not on PATH: " + " ".join(missing))
         return 1
     names = args.names or PROOFS + list(BROKEN)
     unknown = [n for n in names if n not in PROOFS and n not in BROKEN]
     if unknown:
         print("unknown names: " + " ".join(unknown))
         return 1
+    BUILD = args.out.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
 
     # run the proofs, then the broken inputs

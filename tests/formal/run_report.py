@@ -85,8 +85,10 @@ def refuse(name, case):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Run the report unit proofs and their broken inputs.")
     parser.add_argument("names", nargs="*", help="proofs or broken inputs to run (default: all)")
+    parser.add_argument("--out", type=Path, default=BUILD, help="folder for work folders and logs (default: build/formal/report)")
     args = parser.parse_args()
 
     if shutil.which("sby") is None or shutil.which("yosys") is None:
@@ -97,6 +99,7 @@ def main():
     if unknown:
         print("unknown names: " + " ".join(unknown))
         return 1
+    BUILD = args.out.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
 
     # run the proofs, then the broken inputs
