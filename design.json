@@ -72,7 +72,6 @@
       "+test=reset_cfg",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=wide",
-      "+test=scr_long",
       "+test=timers"
     ]
   },

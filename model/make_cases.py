@@ -1208,8 +1208,13 @@ def tied_peaks(expected, job_id, *indices):
     return False
 
 
+def scrambling_phase(case, cycle, frame_offset):
+    """Chip of the cell's scrambling code at the anchor of the latest slot tick before cycle."""
+    return m.SLOT_CHIPS * ((slot_number(case, cycle) - frame_offset // 5120) % 15)
+
+
 def run_wide():
-    case = Case("wide", seed=43, length=830_000)
+    case = Case("wide", seed=43, length=1_340_000)
     # The slot and subframe ticks meet at the frame start in cycle 9,000.
     case.timer(3 * m.FRAME_CHIPS - 300)
     table = random_table(case.rng)
@@ -1261,60 +1266,53 @@ def run_wide():
     # The count runs from the first batch, at the period gate, to the end of the last, which starts
     # at its batch gate. The range leaves 60 cycles for the start latencies after each gate.
     case.read(m.REG_PASS_CYCLES, expected_pass - 60, mask=expected_pass + 60, mode=READ_RANGE)
-    finish(case)
-    case.checks.append(lambda expected: peak_index(expected, 1) == sync_position)
-    for job_id in (2, 3):
-        case.checks.append(lambda expected, job_id=job_id: tied_peaks(expected, job_id, slot_offset,
-                                                                      slot_offset + 5120))
-    return case
 
-
-def scrambling_phase(case, cycle, frame_offset):
-    """Chip of the cell's scrambling code at the anchor of the latest slot tick before cycle."""
-    return m.SLOT_CHIPS * ((slot_number(case, cycle) - frame_offset // 5120) % 15)
-
-
-def run_scr_long():
-    case = Case("scr_long", seed=59, length=520_000)
-    case.timer(70 * m.SLOT_CHIPS - 300)
-    table = random_table(case.rng)
-    tick = slot_tick_cycle(case, 1)
-    # The cell's frame starts one slot after this tick, so the second period wraps its phase to chip 0.
+    # a WCDMA cell for the SCR jobs, once job 3 has ended
+    # Its frame starts one slot after the first SCR tick, so the second period of job 4 wraps
+    # its phase to chip 0.
+    switch = tick3 + 200_000
+    switch += (7 - switch) % WCDMA_INTERVAL
+    case.before.append(((3, m.DONE), switch))
+    tick4 = slot_tick_cycle(case, switch + 9000)
     tau = 400
-    frame_offset = 5120 * ((slot_number(case, tick) + 1) % 15) + tau
+    frame_offset = 5120 * ((slot_number(case, tick4) + 1) % 15) + tau
     cell = WcdmaCell(group=29, code=5, frame_offset=frame_offset, table=table)
-    case.samples(7, WCDMA_INTERVAL, cell, noise=18.0)
-    bring_up(case, table)
+    case.samples(switch, WCDMA_INTERVAL, cell, noise=18.0)
 
     # the largest SCR job, two periods of 256 batches
-    case.at(tick + 600)
-    case.note(1)
-    phase = scrambling_phase(case, tick + 600, frame_offset)
+    case.at(tick4 + 600)
+    case.note(4)
+    phase = scrambling_phase(case, tick4 + 600, frame_offset)
     assert phase == m.FRAME_CHIPS - m.SLOT_CHIPS
-    case.send(1, m.SCR, positions=768, periods=2, offset=tau - 300, region=0, shift=6, group=29, phase=phase)
-    case.wait_report(1)
+    case.send(4, m.SCR, positions=768, periods=2, offset=tau - 300, region=0, shift=6, group=29, phase=phase)
+    case.wait_report(4)
     read_pass(case, m.SCR, 768)
 
     # a long SCR job preempted at the gate of its second period, resumed on a later slot's phase
     # Every latency profile has ended the first period and not started the second when the window
     # opens, so the batches that keep their energies do not depend on open timing.
-    tick2 = slot_tick_cycle(case, tick + 180_000)
-    case.before.append(((1, m.DONE), tick2))
-    case.at(tick2 + 600)
-    case.note(2)
-    phase = scrambling_phase(case, tick2 + 600, frame_offset)
-    case.send(2, m.SCR, positions=600, periods=2, offset=tau - 300, region=0, shift=6, group=29, phase=phase)
-    open3 = case_tick(case, tick2 + 75_000, 1)
-    case.send(3, m.PSC, positions=64, periods=1, offset=0, region=5000, shift=6, **gap_fields(case, open3, 1))
-    case.at(open3 + 2000)
+    tick5 = slot_tick_cycle(case, tick4 + 180_000)
+    case.before.append(((4, m.DONE), tick5))
+    case.at(tick5 + 600)
+    case.note(5)
+    phase = scrambling_phase(case, tick5 + 600, frame_offset)
+    case.send(5, m.SCR, positions=600, periods=2, offset=tau - 300, region=0, shift=6, group=29, phase=phase)
+    open6 = case_tick(case, tick5 + 75_000, 1)
+    case.send(6, m.PSC, positions=64, periods=1, offset=0, region=5000, shift=6, **gap_fields(case, open6, 1))
+    case.at(open6 + 2000)
     case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
     case.read(m.REG_STATUS, 0x300, mask=0x300)
-    case.wait_report(3)
-    case.wait_report(2)
+    case.wait_report(6)
+    case.wait_report(5)
     read_pass(case, m.SCR, 600)
     finish(case)
-    case.checks.append(lambda expected: peak_index(expected, 1) == 8 * 300 + 5)
-    case.checks.append(lambda expected: peak_index(expected, 2) == 8 * 300 + 5)
+
+    case.checks.append(lambda expected: peak_index(expected, 1) == sync_position)
+    for job_id in (2, 3):
+        case.checks.append(lambda expected, job_id=job_id: tied_peaks(expected, job_id, slot_offset,
+                                                                      slot_offset + 5120))
+    for job_id in (4, 5):
+        case.checks.append(lambda expected, job_id=job_id: peak_index(expected, job_id) == 8 * 300 + 5)
     return case
 
 
@@ -1504,7 +1502,6 @@ RUNS = {
     "reset_cfg": lambda: run_reset("cfg"),
     "reset_both": lambda: run_reset("both"),
     "wide": run_wide,
-    "scr_long": run_scr_long,
     "timers": run_timers,
     "smpwrap": run_smpwrap,
 }
