@@ -56,18 +56,48 @@ if {[info exists ::env(TIMING_NO_DRIVERS)]} {
 read_spef $spef
 set_propagated_clock [all_clocks]
 
-# Refuse parasitics of another layout
-# Parasitics of the layout before an ECO lack only the nets that the ECO
-# added. More than 1% of the nets missing means another layout altogether.
-with_output_to_variable text { report_parasitic_annotation }
+# Refuse parasitics that miss a net with a load
+# An input port that nothing reads has no wire, so the parasitics hold no
+# net for it. Every other driver must be annotated.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set partial 0
-regexp {Found (\d+) unannotated drivers} $text -> unannotated
+set unread {}
 regexp {Found (\d+) partially unannotated drivers} $text -> partial
+set listing 0
+foreach line [split $text "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set listing 0
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  if {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  set loads 0
+  if {[llength $net]} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads} {
+    incr unannotated
+  } else {
+    lappend unread $name
+  }
+}
 set nets [llength [get_nets *]]
-log_step "$corner $mode: $unannotated of $nets nets without parasitics, $partial partly annotated"
-if {$unannotated + $partial > 0.01 * $nets} {
-  error "handoff: $spef leaves [expr {$unannotated + $partial}] of $nets nets unannotated, so it was not extracted from this layout"
+log_step "$corner $mode: $unannotated of $nets nets with a load lack parasitics, $partial partly annotated;\
+  [llength $unread] drivers without a load: [join $unread {, }]"
+if {$unannotated + $partial > 0} {
+  error "handoff: $spef leaves [expr {$unannotated + $partial}] of $nets nets with a load unannotated, so it does not cover this layout"
 }
 
 # Time the layout once, so that the timer's warnings go to the log

@@ -162,6 +162,41 @@ proc output_net {inst} {
   return $net
 }
 
+# Remove a net that nothing reads, with the cells that only drive it
+proc remove_unread_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set read 1
+      } else {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$read} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unread_net $input
+    }
+  }
+}
+
 set report [open $report_dir/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -186,27 +221,12 @@ foreach chain $chains {
   }
 
   # Hand scan_out over from its tie cell to the last flop
+  # Synthesis drives the unstitched scan_out through a buffer from a tie
+  # cell. Both are removed, since nothing else reads them.
   set scan_out [port_term "scan_out\[$index\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$old getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$old getITerms] {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match *tie* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_unread_net $old
   $scan_out connect $net
 
   set last [lindex $flops end]
