@@ -49,7 +49,7 @@ log_step "clock tree built"
 # the tree aims at 0.1 ns.
 set_propagated_clock [all_clocks]
 set group_target 0.1
-set delays [balance_skew_groups $group_target 3 sg13g2_buf_1 0]
+set delays [balance_skew_groups $group_target 3 sg13g2_buf_1 sg13g2_buf_2 0]
 detailed_placement
 log_step "$delays delay buffers put in front of early skew-group members"
 
@@ -60,8 +60,10 @@ source flow/post_cts.tcl
 
 # Delay the clk_cfg tree to meet clk_core's
 # The difference is measured once the upper nets carry their rule, and the
-# ECO measures it again on the extracted wires.
-balance_cfg_root 0.05 sg13g2_buf_2 {estimate_parasitics -placement}
+# ECO measures it again on the extracted wires. The delay cells are drive-4
+# buffers, since the last of them drives the clk_cfg trunk, which a drive-2
+# buffer took to 0.30 ns at the slow corner.
+balance_cfg_root 0.05 sg13g2_buf_4 {estimate_parasitics -placement}
 give_clock_rule $report_dir/cts_upper_nets.txt 0
 detailed_placement
 

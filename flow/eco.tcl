@@ -103,11 +103,11 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   # eight data pins of the first 24-lane layout at up to 0.67 ns.
   repair_design -slew_margin 15
   upsize_clock_drivers
-  set delays [balance_skew_groups 0.12 2 sg13g2_buf_1 1]
+  set delays [balance_skew_groups 0.12 2 sg13g2_buf_1 sg13g2_buf_2 1]
   log_step "$delays delay buffers put in front of early skew-group members"
 
   # Bring the clk_cfg tree to clk_core's on the extracted wires
-  balance_cfg_root 0.05 sg13g2_buf_2 {}
+  balance_cfg_root 0.05 sg13g2_buf_4 {}
 
   # Give the rule to the nets that the delays lifted above the leaves
   give_clock_rule $report_dir/eco_upper_nets.txt 1

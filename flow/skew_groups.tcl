@@ -8,7 +8,10 @@
 # the group's last one, one buffer for the early pins of each clock net.
 # Before routing, each round estimates the wires anew; on a routed layout the
 # extracted wires stand, and the repair estimates the nets that it changes.
-proc balance_skew_groups {target rounds cell routed} {
+# A buffer for more than four pins is the stronger cell: a drive-1 buffer in
+# front of eight read registers of Q0 gave them 158 ps of clock slew at the
+# typical corner, over the limit of 150 ps.
+proc balance_skew_groups {target rounds cell strong_cell routed} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {!$routed} {
@@ -37,7 +40,8 @@ proc balance_skew_groups {target rounds cell routed} {
     }
     dict for {net pins} $early_pins {
       set loads [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
-      insert_buffer -buffer_cell $cell -net $net -load_pins $loads -buffer_name skew_group_delay \
+      insert_buffer -buffer_cell [expr {[llength $loads] > 4 ? $strong_cell : $cell}] -net $net -load_pins $loads \
+        -buffer_name skew_group_delay \
         -net_name skew_group_delay
       incr added
     }
