@@ -203,7 +203,7 @@ Review of the 24-lane change
      - The code unit was allowed 1,000 cycles to raise cg_ready, so SCR batches could take 1,256 cycles each and a long SCR job would fall behind capture.
      - low
      - No fault. A load with the group and phase of the last jump raises cg_ready in the next cycle, so SCR batches follow every 256 cycles. Only the first batch of a period waits for the jump, at most 438 cycles. The specification and interface give these figures.
-     - workload and searches (one-batch SCR periods), and a bench run outside the set of an SCR job over 768 positions
+     - workload and searches (one-batch SCR periods), and wide (an SCR job over 768 positions, with the model's phase wait now on the first batch of a period only)
      - pass, PASS_CYCLES 65,536 for 256 batches
    * - L7
      - A running gap job is not stopped at win_end, so a job larger than its window runs on past the gap.
@@ -221,7 +221,7 @@ Review of the 24-lane change
      - Jobs with G = 1 above a position limit were found to end OVERRUN always (PSC above 5,544 positions, SYNCDL above 5,928, MIDAMBLE above 5,808), by the earlier gate without its cap.
      - low
      - No fault in the RTL. With the period gate capped at 6,016, the first batch of a wider period starts inside the overrun limit, and the later batches wait at the batch gate. Every position count that fits the energy memory completes, and the search-types table gives each type's largest.
-     - bench runs outside the set of PSC, SYNCDL and MIDAMBLE jobs with G = 1 over 6,144 positions. The set has none, because the reference model's period profile applies the gate without its cap and expects OVERRUN.
+     - wide (a G = 1 job over 6,144 positions, with the model's period gate now capped at 6,016)
      - DONE for all three
    * - L10
      - The midamble batch length in cycles was not given, and PASS_CYCLES was not defined for a period that a preemption interrupted.
@@ -244,9 +244,9 @@ Review of the 24-lane change
    * - L13
      - The die of 2,614.56 x 1,738.80 um has a ratio of 1.5037, not 1.5:1.
      - medium
-     - The core is 1.5:1 and the die keeps its margins. A die of exactly 1.5:1 (2,630.88 x 1,753.92 um) routed with setup -3.5 ns and slews of 3.1 ns at E2 after the ECO, against +0.39 ns on the kept outline, so the ratio of the die is left as a deviation for the customer.
-     - floorplan check (die held to 2,614.56 x 1,738.80 um); the run record of the 24-lane placement
-     - met for the core; the die's ratio stays open
+     - A die of 1.5:1 with a wider core and margins (2,630.88 x 1,753.92 um) routed with setup -3.5 ns and slews of 3.1 ns at E2 after the ECO, so the core was kept. The die now keeps the core, rows, macros, channels, blockages and pins in place and narrows only its side margins from 42 to 36 sites: 2,608.80 x 1,738.80 um, 1.5003:1, 4,536,181 um2.
+     - floorplan check (die held to 2,608.80 x 1,738.80 um); the sign-off's die_area_um2 and die_aspect goals; the run record of the 1.1 layout
+     - met
    * - L14
      - The timing plan left about 0.7 ns on the 512-word read path, but 8.68 - 7.26 - 0.26 - 0.30 is 0.86 ns.
      - low
@@ -266,4 +266,4 @@ Review of the 24-lane change
      - none needed
      - met
 
-The bench runs in this table were made on the 24-lane RTL with the testbench that make bench builds. All ten runs that the bench target runs pass, with step1_cycles 54,784 and preempt_cycles of 15 (gap), 6 (errors) and 33 (wrap). The runs outside the set used cases generated with the reference model's batch profiles only, because its other profiles expect other statuses there. They draw up to 1,000 cycles of code setup before every SCR batch (L6), or apply the period gate without its cap (L9). The sign-off command's bench, coverage and mutant checks are not among these results.
+The bench runs in this table were first made on the 24-lane RTL with the testbench that make bench builds, when the runs for L6 and L9 stood outside the set, because the reference model drew up to 1,000 cycles of code setup before every SCR batch and applied the period gate without its cap. The model now follows the interface description in both, and the wide run carries those cases in the set. All twelve runs that the bench target runs pass, with step1_cycles 54,784 and preempt_cycles of 15 (gap), 6 (errors), 33 (wrap), 6 (timers) and 13 (wide).

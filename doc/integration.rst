@@ -14,9 +14,9 @@ The outline is fixed with the RTL at 24 lanes, and the specification derives it.
    * - Item
      - Value
    * - die
-     - 2,614.56 x 1,738.80 um, 4,546,197 um2
+     - 2,608.80 x 1,738.80 um (1.5003:1), 4,536,181 um2
    * - core inside the die
-     - 2,574.24 x 1,716.12 um, inset 20.16 um at the sides and 11.34 um at the top and bottom
+     - 2,574.24 x 1,716.12 um, inset 17.28 um at the sides and 11.34 um at the top and bottom
    * - signal pins
      - 298 on Metal2, one for every port bit, all on the south edge
    * - supply pins
@@ -168,6 +168,11 @@ Full scan uses four chains. Chains 0 to 2 run on clk_core and chain 3 on clk_cfg
      - both 50 ns (20 MHz), every port budgeted 20 ns
 
 In test mode (scan_mode high) the reset synchronizers pass the reset pins straight through, so the tester controls the resets, and the clock gates are open. Tie scan_en and scan_mode low in functional use. The block is timed in these two modes only.
+
+Spare cells
+-----------
+
+The block carries 40 clusters of spare cells for a functional fix in the metal layers alone. Each cluster holds three inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a drive-4 buffer and a reset flop, with every data input tied low. The clusters are spread over the standard-cell area, and sixteen of them stand around the scheduler, the report unit and the configuration unit. The spare flops are clocked by clk_core and lie outside the scan chains. The specification gives the mix and places (Cell searcher specification, Spare cells), and the flow's spare_cells.txt report lists each cluster's position. A fix changes only the block's own wiring, so the abstract LEF and the pins stay the same, but the timing views, SPEF and netlist are written again.
 
 Routing keep-outs and fill
 --------------------------

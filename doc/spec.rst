@@ -505,12 +505,45 @@ End-of-life set-up
 
 The part must qualify to AEC-Q100 grade 1 for fifteen years. A script derives the end-of-life set-up from the installed kit at build time and writes it under build/eol/. It only tightens: each transition limit is the smaller of the kit's and the requirement's, and each derate is at least the requirement's. It writes the derates by corner, the transition limits, and a non-default rule at twice the kit's minimum width and spacing on Metal4 and Metal5. The clock step assigns that rule to every clock net above the leaf buffers and confines those nets to Metal4 and Metal5. A clock-routing report lists every such net with its layers and widths from the routed database.
 
+Such a net must still reach its pins, which lie on Metal1, through a via stack. Each via of the stack needs a landing on the layer it meets, and a landing that meets the layer's minimum area at the minimum width is 0.144 / 0.2 = 0.72 um long on Metal2 to Metal5 (0.09 / 0.16 = 0.56 um on Metal1). The via lies inside the pin, so the landing lies within 0.72 um of the pin's outline. Wire below Metal4 or at the default width therefore counts as pin access only where both its ends lie within the pin's outline grown by that length, and a piece no longer than 0.72 um at a via of the net counts as that via's landing. Any other piece is off the rule and fails the check.
+
+The tree is built of drive-4 buffers and inverters and up. The drive-1 and drive-2 cells have their input and output pins under 1 um apart, so the two nets at such a cell, both under the double spacing, cannot both rise over their pins, and the router reached the pins from tracks up to 2.4 um away (73 um off the rule on the first layout of the final die). Where a piece is still off the rule after routing, the flow moves the cell at that pin along its row and routes its nets again.
+
 Scan and clock gating
 ---------------------
 
 Full scan uses four chains: chains 0 to 2 on clk_core and chain 3 on clk_cfg, so no chain crosses domains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. scan_en gets its own buffer tree. In scan mode the reset synchronizers pass their pins through, so the tester controls the resets.
 
 Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on scan_en. They sit at the lane groups, the window, the sorter and the group decoder, each enabled from registers while its unit works, and at the write-data registers of the ring and energy memories, one gate per SRAM.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late functional fix can be made in the metal layers alone. They are placed after global placement, in 40 clusters of 13 cells with four tie cells each, 680 cells in all or about 1.2% of the instances.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - 3 x sg13g2_inv_2
+     - an inverted or missing polarity is the most common fix
+   * - 2 x sg13g2_nand2_2, 2 x sg13g2_nor2_2
+     - a qualifying or blocking term
+   * - sg13g2_a21oi_2, sg13g2_o21ai_1
+     - an and-or term in one cell
+   * - sg13g2_mux2_2
+     - a select or a hold loop
+   * - sg13g2_xor2_1
+     - a compare or a parity term
+   * - sg13g2_buf_4
+     - a drive for a long rerouted wire
+   * - sg13g2_dfrbp_1
+     - a register for a fix that needs a cycle
+   * - 4 x sg13g2_tielo
+     - every data input tied low, at most eight inputs to a tie cell for the library's fanout limit
+
+Twenty-four clusters lie on a 6 x 4 grid over the core, each at the placed cell nearest its grid point, so no cluster lands in a macro, a channel or the die margin. Sixteen more lie 60 um around the centres of the scheduler (six), the report unit (five) and the configuration unit (five), where functional fixes are most likely. Every spare apart from the registers and every tie net of the spares is dont_touch, so repair keeps them. The registers are not dont_touch, because that would stop the tree builder. They hang on the clk_core tree, so that a fix can use one without a new clock wire, which a metal-only change could not give the clock rule, and every register stays a timed endpoint. They stay out of the scan chains, since they hold a constant. The flow lists each cluster's place in its reports (spare_cells.txt).
 
 Floorplan
 ---------
@@ -535,11 +568,11 @@ The outline is a 1.5:1 rectangle with every port on the long south edge, sized f
    * - core area
      - 2,574.24 x 1,716.12 = 4,417,705 um2, (1,108,317 + 1,184,983) / 4,417,705 = 51.9% used at the floorplan
    * - die
-     - 2,574.24 + 2 x 20.16 (42 sites) = 2,614.56 um by 1,716.12 + 2 x 11.34 (3 rows) = 1,738.80 um, 4,546,197 um2
+     - 2,574.24 + 2 x 17.28 (36 sites) = 2,608.80 um by 1,716.12 + 2 x 11.34 (3 rows) = 1,738.80 um, 4,536,181 um2, 1.5003:1
 
 The outline was derived from the first 24-lane netlist. The review of the 24-lane change then added the late-anchor rule to the scheduler (55,421 cells and 11,088 registers at the freeze), whose netlist fills (1,113,956 + 1,184,983) / 4,417,705 = 52.0% of the same core.
 
-The core is 1.5:1 on the site grid. The margins make the die 1.5037:1. A die of exactly 1.5:1 (2,630.88 x 1,753.92 um, with a core of 2,581.92 um and margins of 51 sites and 5 rows) was taken through the whole flow once, and it routed far worse at the energy memories, so the outline above was kept (the run record of the 24-lane placement). The floorplan settings hold the core and die sizes as fixed figures, so a later synthesis cannot move the outline. The floorplan stage only measures the utilization, and stops when it lies more than 4 points from 52%. The sign-off holds the die area to 4,546,197 um2.
+The core is 1.5:1 on the site grid, and the die that the chip places is 1.5003:1. With equal margins on the site grid, a die of 1,738.80 um height is within a grid step of 1.5:1 only at widths of 2,607.84 and 2,608.80 um (35 and 36 sites a side), and the wider one keeps more room for the nets beside the macro columns. The first 24-lane layout had margins of 42 sites (2,614.56 um, 1.5037:1), and a die of exactly 1.5:1 with a wider core and margins of 51 sites and 5 rows routed far worse at the energy memories (the run record of the 24-lane placement). Only the margins changed from the first layout: the core, rows, macros, channels, blockages and pins keep their places relative to the core. The floorplan settings hold the core and die sizes as fixed figures, so a later synthesis cannot move the outline. The floorplan stage only measures the utilization, and stops when it lies more than 4 points from 52%. The sign-off holds the die area to at most 4,546,197 um2 and its ratio to 1.4995 to 1.5005.
 
 The side margins carry the vertical nets that pass the macro columns on their outer side. A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 
