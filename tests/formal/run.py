@@ -17,7 +17,7 @@ BUILD = ROOT / "build" / "formal"
 TIME_LIMIT = 600
 
 # Each proof must end PROVEN by k-induction.
-PROOFS = ["sched_phase", "sched_command", "sched_preempt", "array_tap"]
+PROOFS = ["sched_phase", "sched_command", "sched_preempt", "array_tap", "batch_done"]
 
 # Each broken copy, of the RTL or of a checker, must be refused with a counterexample.
 BROKEN = {
@@ -56,6 +56,13 @@ BROKEN = {
         "old": "MIDAMBLE_SIZES [7] = '{1, 2, 3, 4, 6, 8, 12};",
         "new": "MIDAMBLE_SIZES [6] = '{1, 2, 3, 4, 6, 8};",
     },
+    "sched_phase_no_quiet": {
+        "proof": "sched_phase",
+        "file": "tests/formal/batch_owed.sv",
+        "about": "the array's count of owed batches runs on across idle, past the scheduler's flush",
+        "old": "      if (quiet) begin\n        owed <= 3'(accept);\n",
+        "new": "      if (1'b0) begin\n        owed <= 3'(accept);\n",
+    },
     "sched_preempt_wrap": {
         "proof": "sched_preempt",
         "file": "rtl/srch_sched.sv",
@@ -83,6 +90,20 @@ BROKEN = {
         "about": "the lane groups get no clock edge after the last chip, so a hold can stay stale",
         "old": "      tail_used <= issue_last ? group_used : '0;\n",
         "new": "      tail_used <= '0;\n",
+    },
+    "batch_done_early_idle": {
+        "proof": "batch_done",
+        "file": "rtl/srch_array.sv",
+        "about": "the drain clears drain_busy at its last hold, so idle rises before the store",
+        "old": "    if (nrg_stored) begin\n      drain_busy_d = 1'b0;\n",
+        "new": "    if (hold_valid & hold_last) begin\n      drain_busy_d = 1'b0;\n",
+    },
+    "batch_done_double_store": {
+        "proof": "batch_done",
+        "file": "rtl/srch_accum.sv",
+        "about": "a read that waits for a write also moves on, so a batch's last word is stored twice",
+        "old": "      pend_valid <= read_valid & !write_valid;\n",
+        "new": "      pend_valid <= read_valid;\n",
     },
 }
 

@@ -8,6 +8,9 @@ module sched_phase_props (
   input logic        bat_ready,
   input logic [15:0] bat_phase,
   input logic        bat_done,
+  input logic        bat_overrun,
+  input logic        abort,
+  input logic        idle,
 
   input logic [15:0] issue_phase,
   input logic [7:0]  issue_period,
@@ -51,16 +54,21 @@ module sched_phase_props (
     end
   end
 
-  // limit bat_done to accepted batches
-  // The array pulses bat_done once for each batch it accepted and never for a batch that the
-  // scheduler has not handed over, so no bat_done arrives while none is outstanding.
+  // limit bat_done to batches that the array owes
+  // The proof batch_done shows this rule on the array, the energy unit and the store.
   logic [2:0] outstanding;
+  logic [2:0] owed;
 
   assign outstanding = flag_write - flag_done;
 
+  batch_owed u_owed (
+    .clk, .rst_n, .accept(bat_valid && bat_ready), .bat_done, .bat_overrun, .abort, .idle,
+    .owed, .dropped()
+  );
+
   always_comb begin
     if (rst_n && bat_done) begin
-      assume (outstanding != 3'd0);
+      assume (owed != 3'd0);
     end
   end
 
@@ -117,6 +125,7 @@ module sched_phase_props (
 
       // outstanding batches
       assert (outstanding <= 3'd4);
+      assert (owed <= outstanding);
       assert (!issue_busy || outstanding <= 3'd3);
 
       // periods of the outstanding batches
@@ -155,6 +164,9 @@ bind srch_sched sched_phase_props props (
   .bat_ready(bat_ready),
   .bat_phase(bat_phase),
   .bat_done(bat_done),
+  .bat_overrun(bat_overrun),
+  .abort(abort),
+  .idle(idle),
   .issue_phase(issue_phase),
   .issue_period(issue_period),
   .issue_last(issue_last),
