@@ -94,8 +94,10 @@ foreach line [split $text "\n"] {
   }
 }
 set nets [llength [get_nets *]]
+set spare_outputs [llength [lsearch -all -glob $unread spare_*]]
 log_step "$corner $mode: $unannotated of $nets nets with a load lack parasitics, $partial partly annotated;\
-  [llength $unread] drivers without a load: [join $unread {, }]"
+  [llength $unread] drivers without a load, $spare_outputs of them spare cells' outputs, and\
+  [join [lsearch -all -inline -not -glob $unread spare_*] {, }]"
 if {$unannotated + $partial > 0} {
   error "handoff: $spef leaves [expr {$unannotated + $partial}] of $nets nets with a load unannotated, so it does not cover this layout"
 }
