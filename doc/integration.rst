@@ -172,7 +172,7 @@ In test mode (scan_mode high) the reset synchronizers pass the reset pins straig
 Spare cells
 -----------
 
-The block carries 40 clusters of spare cells for a functional fix in the metal layers alone. Each cluster holds three inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a drive-4 buffer and a reset flop, with every data input tied low. The clusters are spread over the standard-cell area, and sixteen of them stand around the scheduler, the report unit and the configuration unit. The spare flops are clocked by clk_core and lie outside the scan chains. The specification gives the mix and places (Cell searcher specification, Spare cells), and the flow's spare_cells.txt report lists each cluster's position. A fix changes only the block's own wiring, so the abstract LEF and the pins stay the same, but the timing views, SPEF and netlist are written again.
+The block carries 48 clusters of spare cells for a functional fix in the metal layers alone. Each cluster holds three inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a drive-4 buffer and a reset flop, with every data input tied low. The clusters are spread over the standard-cell area, and sixteen of them stand around the scheduler, the report unit and the configuration unit. The spare flops are clocked by clk_core and lie outside the scan chains. The specification gives the mix and places (Cell searcher specification, Spare cells), and the flow's spare_cells.txt report lists each cluster's position. A fix changes only the block's own wiring, so the abstract LEF and the pins stay the same, but the timing views, SPEF and netlist are written again.
 
 Routing keep-outs and fill
 --------------------------

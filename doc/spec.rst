@@ -519,7 +519,7 @@ Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on sca
 Spare cells
 -----------
 
-The layout carries spare cells, so that a late functional fix can be made in the metal layers alone. They are placed after global placement, in 40 clusters of 13 cells with four tie cells each, 680 cells in all or about 1.2% of the instances.
+The layout carries spare cells, so that a late functional fix can be made in the metal layers alone. They are placed after global placement, in 48 clusters of 13 cells with four tie cells each: 624 spare cells and 192 tie cells, 816 in all, about 1% of the routed layout's instances without fill.
 
 .. list-table:: Spare cluster
    :header-rows: 1
@@ -543,7 +543,7 @@ The layout carries spare cells, so that a late functional fix can be made in the
    * - 4 x sg13g2_tielo
      - every data input tied low, at most eight inputs to a tie cell for the library's fanout limit
 
-Twenty-four clusters lie on a 6 x 4 grid over the core, each at the placed cell nearest its grid point, so no cluster lands in a macro, a channel or the die margin. Sixteen more lie 60 um around the centres of the scheduler (six), the report unit (five) and the configuration unit (five), where functional fixes are most likely. Every spare apart from the registers and every tie net of the spares is dont_touch, so repair keeps them. The registers are not dont_touch, because that would stop the tree builder. They hang on the clk_core tree, so that a fix can use one without a new clock wire, which a metal-only change could not give the clock rule, and every register stays a timed endpoint. They stay out of the scan chains, since they hold a constant. The flow lists each cluster's place in its reports (spare_cells.txt).
+Thirty-two clusters lie on an 8 x 4 grid over the core, each at the placed cell nearest its grid point, so no cluster lands in a macro, a channel or the die margin. Sixteen more lie 60 um around the centres of the scheduler (six), the report unit (five) and the configuration unit (five), where functional fixes are most likely. Every spare apart from the registers and every tie net of the spares is dont_touch, so repair keeps them. The registers are not dont_touch, because that would stop the tree builder. They hang on the clk_core tree, so that a fix can use one without a new clock wire, which a metal-only change could not give the clock rule, and every register stays a timed endpoint. They stay out of the scan chains, since they hold a constant. The flow lists each cluster's place in its reports (spare_cells.txt).
 
 Floorplan
 ---------

@@ -68,15 +68,15 @@ proc unit_center {cells prefix} {
 }
 
 # Choose the cluster sites
-# Twenty-four clusters lie on a 6 x 4 grid over the core, and sixteen more
+# Thirty-two clusters lie on an 8 x 4 grid over the core, and sixteen more
 # around the scheduler, the report unit and the configuration unit, where
 # functional fixes are most likely.
 set cells [core_cells]
 set core [$block getCoreArea]
 set sites {}
 for {set row 0} {$row < 4} {incr row} {
-  for {set column 0} {$column < 6} {incr column} {
-    set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / 6}]
+  for {set column 0} {$column < 8} {incr column} {
+    set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / 8}]
     set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / 4}]
     lappend sites [list grid [nearest_cell $cells $x $y]]
   }
