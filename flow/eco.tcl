@@ -103,7 +103,10 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $
   # eight data pins of the first 24-lane layout at up to 0.67 ns.
   repair_design -slew_margin 15
   upsize_clock_drivers
-  set delays [balance_skew_groups 0.12 2 sg13g2_buf_1 sg13g2_buf_2 1]
+  # The groups are evened to 0.15 ns, within their limit of 0.2 ns. At
+  # 0.12 ns, H0's delayed read registers launched the group decoder's
+  # longest path 0.06 ns short of its period at sign-off.
+  set delays [balance_skew_groups 0.15 2 sg13g2_buf_1 sg13g2_buf_2 1]
   log_step "$delays delay buffers put in front of early skew-group members"
 
   # Bring the clk_cfg tree to clk_core's on the extracted wires
