@@ -1,16 +1,17 @@
 name,figure,value
 srch,bench_preempt_cycles,15
 srch,bench_step1_cycles,54784
-srch,cell_area_um2,1.33352e+06
+srch,cell_area_um2,1.35144e+06
 srch,core_area_um2,4.4177e+06
-srch,die_area_um2,4.5462e+06
+srch,die_area_um2,4.53618e+06
+srch,die_aspect,1.50035
 srch,excepted_endpoints,8
 srch,exceptions,8
-srch,hold_slack_ns,0.071719
+srch,hold_slack_ns,0.0523
 srch,max_delays_ns,8.68
 srch,period_ns,8.68
-srch,power_mw,38.4629
-srch,setup_slack_ns,0.278832
+srch,power_mw,41.5586
+srch,setup_slack_ns,0.119405
 srch,synth_cells,55411
 srch,timed_endpoints,46060
-srch,wire_length_um,4.44947e+06
+srch,wire_length_um,4.45986e+06

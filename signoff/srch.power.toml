@@ -1,5 +1,5 @@
 # Written by flow/power_sources.py from the routed DEF; do not edit.
 # Feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps.
 [power]
-sources.VDD = [["TopMetal1", 71.56, 86.94], ["TopMetal1", 71.56, 238.14], ["TopMetal1", 71.56, 389.34], ["TopMetal1", 71.56, 540.54], ["TopMetal1", 71.56, 691.74], ["TopMetal1", 71.56, 842.94], ["TopMetal1", 71.56, 994.14], ["TopMetal1", 71.56, 1145.34], ["TopMetal1", 71.56, 1296.54], ["TopMetal1", 71.56, 1447.74], ["TopMetal1", 71.56, 1598.94], ["TopMetal1", 147.16, 86.94], ["TopMetal1", 147.16, 238.14], ["TopMetal1", 147.16, 389.34], ["TopMetal1", 147.16, 540.54], ["TopMetal1", 147.16, 691.74], ["TopMetal1", 147.16, 842.94], ["TopMetal1", 147.16, 994.14], ["TopMetal1", 147.16, 1145.34], ["TopMetal1", 147.16, 1296.54], ["TopMetal1", 147.16, 1447.74], ["TopMetal1", 147.16, 1598.94], ["TopMetal1", 222.76, 86.94], ["TopMetal1", 222.76, 238.14], ["TopMetal1", 222.76, 389.34], ["TopMetal1", 222.76, 540.54], ["TopMetal1", 222.76, 691.74], ["TopMetal1", 222.76, 842.94], ["TopMetal1", 222.76, 994.14], ["TopMetal1", 222.76, 1145.34], ["TopMetal1", 222.76, 1296.54], ["TopMetal1", 222.76, 1447.74], ["TopMetal1", 222.76, 1598.94], ["TopMetal1", 298.36, 86.94], ["TopMetal1", 298.36, 238.14], ["TopMetal1", 298.36, 389.34], ["TopMetal1", 298.36, 540.54], ["TopMetal1", 298.36, 691.74], ["TopMetal1", 298.36, 842.94], ["TopMetal1", 298.36, 994.14], ["TopMetal1", 298.36, 1145.34], ["TopMetal1", 298.36, 1296.54], ["TopMetal1", 298.36, 1447.74], ["TopMetal1", 298.36, 1598.94], ["TopMetal1", 373.96, 86.94], ["TopMetal1", 373.96, 238.14], ["TopMetal1", 373.96, 389.34], ["TopMetal1", 373.96, 540.54], ["TopMetal1", 373.96, 691.74], ["TopMetal1", 373.96, 842.94], ["TopMetal1", 373.96, 994.14], ["TopMetal1", 373.96, 1145.34], ["TopMetal1", 373.96, 1296.54], ["TopMetal1", 373.96, 1447.74], ["TopMetal1", 373.96, 1598.94], ["TopMetal1", 449.56, 86.94], ["TopMetal1", 449.56, 238.14], ["TopMetal1", 449.56, 389.34], ["TopMetal1", 449.56, 540.54], ["TopMetal1", 449.56, 691.74], ["TopMetal1", 449.56, 842.94], ["TopMetal1", 449.56, 994.14], ["TopMetal1", 449.56, 1145.34], ["TopMetal1", 449.56, 1296.54], ["TopMetal1", 449.56, 1447.74], ["TopMetal1", 449.56, 1598.94], ["TopMetal1", 525.16, 86.94], ["TopMetal1", 525.16, 238.14], ["TopMetal1", 525.16, 389.34], ["TopMetal1", 525.16, 540.54], ["TopMetal1", 525.16, 691.74], ["TopMetal1", 525.16, 842.94], ["TopMetal1", 525.16, 994.14], ["TopMetal1", 525.16, 1145.34], ["TopMetal1", 525.16, 1296.54], ["TopMetal1", 525.16, 1447.74], ["TopMetal1", 525.16, 1598.94], ["TopMetal1", 600.76, 86.94], ["TopMetal1", 600.76, 238.14], ["TopMetal1", 600.76, 389.34], ["TopMetal1", 600.76, 540.54], ["TopMetal1", 600.76, 691.74], ["TopMetal1", 600.76, 842.94], ["TopMetal1", 600.76, 994.14], ["TopMetal1", 600.76, 1145.34], ["TopMetal1", 600.76, 1296.54], ["TopMetal1", 600.76, 1447.74], ["TopMetal1", 600.76, 1598.94], ["TopMetal1", 676.36, 86.94], ["TopMetal1", 676.36, 238.14], ["TopMetal1", 676.36, 389.34], ["TopMetal1", 676.36, 540.54], ["TopMetal1", 676.36, 691.74], ["TopMetal1", 676.36, 842.94], ["TopMetal1", 676.36, 994.14], ["TopMetal1", 676.36, 1145.34], ["TopMetal1", 676.36, 1296.54], ["TopMetal1", 676.36, 1447.74], ["TopMetal1", 676.36, 1598.94], ["TopMetal1", 751.96, 86.94], ["TopMetal1", 751.96, 238.14], ["TopMetal1", 751.96, 389.34], ["TopMetal1", 751.96, 540.54], ["TopMetal1", 751.96, 691.74], ["TopMetal1", 751.96, 842.94], ["TopMetal1", 751.96, 994.14], ["TopMetal1", 751.96, 1145.34], ["TopMetal1", 751.96, 1296.54], ["TopMetal1", 751.96, 1447.74], ["TopMetal1", 751.96, 1598.94], ["TopMetal1", 827.56, 86.94], ["TopMetal1", 827.56, 238.14], ["TopMetal1", 827.56, 389.34], ["TopMetal1", 827.56, 540.54], ["TopMetal1", 827.56, 691.74], ["TopMetal1", 827.56, 842.94], ["TopMetal1", 827.56, 994.14], ["TopMetal1", 827.56, 1145.34], ["TopMetal1", 827.56, 1296.54], ["TopMetal1", 827.56, 1447.74], ["TopMetal1", 827.56, 1598.94], ["TopMetal1", 903.16, 86.94], ["TopMetal1", 903.16, 238.14], ["TopMetal1", 903.16, 389.34], ["TopMetal1", 903.16, 540.54], ["TopMetal1", 903.16, 691.74], ["TopMetal1", 903.16, 842.94], ["TopMetal1", 903.16, 994.14], ["TopMetal1", 903.16, 1145.34], ["TopMetal1", 903.16, 1296.54], ["TopMetal1", 903.16, 1447.74], ["TopMetal1", 903.16, 1598.94], ["TopMetal1", 978.76, 86.94], ["TopMetal1", 978.76, 238.14], ["TopMetal1", 978.76, 389.34], ["TopMetal1", 978.76, 540.54], ["TopMetal1", 978.76, 691.74], ["TopMetal1", 978.76, 842.94], ["TopMetal1", 978.76, 994.14], ["TopMetal1", 978.76, 1145.34], ["TopMetal1", 978.76, 1296.54], ["TopMetal1", 978.76, 1447.74], ["TopMetal1", 978.76, 1598.94], ["TopMetal1", 1054.36, 86.94], ["TopMetal1", 1054.36, 238.14], ["TopMetal1", 1054.36, 389.34], ["TopMetal1", 1054.36, 540.54], ["TopMetal1", 1054.36, 691.74], ["TopMetal1", 1054.36, 842.94], ["TopMetal1", 1054.36, 994.14], ["TopMetal1", 1054.36, 1145.34], ["TopMetal1", 1054.36, 1296.54], ["TopMetal1", 1054.36, 1447.74], ["TopMetal1", 1054.36, 1598.94], ["TopMetal1", 1129.96, 86.94], ["TopMetal1", 1129.96, 238.14], ["TopMetal1", 1129.96, 389.34], ["TopMetal1", 1129.96, 540.54], ["TopMetal1", 1129.96, 691.74], ["TopMetal1", 1129.96, 842.94], ["TopMetal1", 1129.96, 994.14], ["TopMetal1", 1129.96, 1145.34], ["TopMetal1", 1129.96, 1296.54], ["TopMetal1", 1129.96, 1447.74], ["TopMetal1", 1129.96, 1598.94], ["TopMetal1", 1205.56, 86.94], ["TopMetal1", 1205.56, 238.14], ["TopMetal1", 1205.56, 389.34], ["TopMetal1", 1205.56, 540.54], ["TopMetal1", 1205.56, 691.74], ["TopMetal1", 1205.56, 842.94], ["TopMetal1", 1205.56, 994.14], ["TopMetal1", 1205.56, 1145.34], ["TopMetal1", 1205.56, 1296.54], ["TopMetal1", 1205.56, 1447.74], ["TopMetal1", 1205.56, 1598.94], ["TopMetal1", 1281.16, 86.94], ["TopMetal1", 1281.16, 238.14], ["TopMetal1", 1281.16, 389.34], ["TopMetal1", 1281.16, 540.54], ["TopMetal1", 1281.16, 691.74], ["TopMetal1", 1281.16, 842.94], ["TopMetal1", 1281.16, 994.14], ["TopMetal1", 1281.16, 1145.34], ["TopMetal1", 1281.16, 1296.54], ["TopMetal1", 1281.16, 1447.74], ["TopMetal1", 1281.16, 1598.94], ["TopMetal1", 1356.76, 86.94], ["TopMetal1", 1356.76, 238.14], ["TopMetal1", 1356.76, 389.34], ["TopMetal1", 1356.76, 540.54], ["TopMetal1", 1356.76, 691.74], ["TopMetal1", 1356.76, 842.94], ["TopMetal1", 1356.76, 994.14], ["TopMetal1", 1356.76, 1145.34], ["TopMetal1", 1356.76, 1296.54], ["TopMetal1", 1356.76, 1447.74], ["TopMetal1", 1356.76, 1598.94], ["TopMetal1", 1432.36, 86.94], ["TopMetal1", 1432.36, 238.14], ["TopMetal1", 1432.36, 389.34], ["TopMetal1", 1432.36, 540.54], ["TopMetal1", 1432.36, 691.74], ["TopMetal1", 1432.36, 842.94], ["TopMetal1", 1432.36, 994.14], ["TopMetal1", 1432.36, 1145.34], ["TopMetal1", 1432.36, 1296.54], ["TopMetal1", 1432.36, 1447.74], ["TopMetal1", 1432.36, 1598.94], ["TopMetal1", 1507.96, 86.94], ["TopMetal1", 1507.96, 238.14], ["TopMetal1", 1507.96, 389.34], ["TopMetal1", 1507.96, 540.54], ["TopMetal1", 1507.96, 691.74], ["TopMetal1", 1507.96, 842.94], ["TopMetal1", 1507.96, 994.14], ["TopMetal1", 1507.96, 1145.34], ["TopMetal1", 1507.96, 1296.54], ["TopMetal1", 1507.96, 1447.74], ["TopMetal1", 1507.96, 1598.94], ["TopMetal1", 1583.56, 86.94], ["TopMetal1", 1583.56, 238.14], ["TopMetal1", 1583.56, 389.34], ["TopMetal1", 1583.56, 540.54], ["TopMetal1", 1583.56, 691.74], ["TopMetal1", 1583.56, 842.94], ["TopMetal1", 1583.56, 994.14], ["TopMetal1", 1583.56, 1145.34], ["TopMetal1", 1583.56, 1296.54], ["TopMetal1", 1583.56, 1447.74], ["TopMetal1", 1583.56, 1598.94], ["TopMetal1", 1659.16, 86.94], ["TopMetal1", 1659.16, 238.14], ["TopMetal1", 1659.16, 389.34], ["TopMetal1", 1659.16, 540.54], ["TopMetal1", 1659.16, 691.74], ["TopMetal1", 1659.16, 842.94], ["TopMetal1", 1659.16, 994.14], ["TopMetal1", 1659.16, 1145.34], ["TopMetal1", 1659.16, 1296.54], ["TopMetal1", 1659.16, 1447.74], ["TopMetal1", 1659.16, 1598.94], ["TopMetal1", 1734.76, 86.94], ["TopMetal1", 1734.76, 238.14], ["TopMetal1", 1734.76, 389.34], ["TopMetal1", 1734.76, 540.54], ["TopMetal1", 1734.76, 691.74], ["TopMetal1", 1734.76, 842.94], ["TopMetal1", 1734.76, 994.14], ["TopMetal1", 1734.76, 1145.34], ["TopMetal1", 1734.76, 1296.54], ["TopMetal1", 1734.76, 1447.74], ["TopMetal1", 1734.76, 1598.94], ["TopMetal1", 1810.36, 86.94], ["TopMetal1", 1810.36, 238.14], ["TopMetal1", 1810.36, 389.34], ["TopMetal1", 1810.36, 540.54], ["TopMetal1", 1810.36, 691.74], ["TopMetal1", 1810.36, 842.94], ["TopMetal1", 1810.36, 994.14], ["TopMetal1", 1810.36, 1145.34], ["TopMetal1", 1810.36, 1296.54], ["TopMetal1", 1810.36, 1447.74], ["TopMetal1", 1810.36, 1598.94], ["TopMetal1", 1885.96, 86.94], ["TopMetal1", 1885.96, 238.14], ["TopMetal1", 1885.96, 389.34], ["TopMetal1", 1885.96, 540.54], ["TopMetal1", 1885.96, 691.74], ["TopMetal1", 1885.96, 842.94], ["TopMetal1", 1885.96, 994.14], ["TopMetal1", 1885.96, 1145.34], ["TopMetal1", 1885.96, 1296.54], ["TopMetal1", 1885.96, 1447.74], ["TopMetal1", 1885.96, 1598.94], ["TopMetal1", 1961.56, 86.94], ["TopMetal1", 1961.56, 238.14], ["TopMetal1", 1961.56, 389.34], ["TopMetal1", 1961.56, 540.54], ["TopMetal1", 1961.56, 691.74], ["TopMetal1", 1961.56, 842.94], ["TopMetal1", 1961.56, 994.14], ["TopMetal1", 1961.56, 1145.34], ["TopMetal1", 1961.56, 1296.54], ["TopMetal1", 1961.56, 1447.74], ["TopMetal1", 1961.56, 1598.94], ["TopMetal1", 2037.16, 86.94], ["TopMetal1", 2037.16, 238.14], ["TopMetal1", 2037.16, 389.34], ["TopMetal1", 2037.16, 540.54], ["TopMetal1", 2037.16, 691.74], ["TopMetal1", 2037.16, 842.94], ["TopMetal1", 2037.16, 994.14], ["TopMetal1", 2037.16, 1145.34], ["TopMetal1", 2037.16, 1296.54], ["TopMetal1", 2037.16, 1447.74], ["TopMetal1", 2037.16, 1598.94], ["TopMetal1", 2112.76, 86.94], ["TopMetal1", 2112.76, 238.14], ["TopMetal1", 2112.76, 389.34], ["TopMetal1", 2112.76, 540.54], ["TopMetal1", 2112.76, 691.74], ["TopMetal1", 2112.76, 842.94], ["TopMetal1", 2112.76, 994.14], ["TopMetal1", 2112.76, 1145.34], ["TopMetal1", 2112.76, 1296.54], ["TopMetal1", 2112.76, 1447.74], ["TopMetal1", 2112.76, 1598.94], ["TopMetal1", 2188.36, 86.94], ["TopMetal1", 2188.36, 238.14], ["TopMetal1", 2188.36, 389.34], ["TopMetal1", 2188.36, 540.54], ["TopMetal1", 2188.36, 691.74], ["TopMetal1", 2188.36, 842.94], ["TopMetal1", 2188.36, 994.14], ["TopMetal1", 2188.36, 1145.34], ["TopMetal1", 2188.36, 1296.54], ["TopMetal1", 2188.36, 1447.74], ["TopMetal1", 2188.36, 1598.94], ["TopMetal1", 2263.96, 86.94], ["TopMetal1", 2263.96, 238.14], ["TopMetal1", 2263.96, 389.34], ["TopMetal1", 2263.96, 540.54], ["TopMetal1", 2263.96, 691.74], ["TopMetal1", 2263.96, 842.94], ["TopMetal1", 2263.96, 994.14], ["TopMetal1", 2263.96, 1145.34], ["TopMetal1", 2263.96, 1296.54], ["TopMetal1", 2263.96, 1447.74], ["TopMetal1", 2263.96, 1598.94], ["TopMetal1", 2339.56, 86.94], ["TopMetal1", 2339.56, 238.14], ["TopMetal1", 2339.56, 389.34], ["TopMetal1", 2339.56, 540.54], ["TopMetal1", 2339.56, 691.74], ["TopMetal1", 2339.56, 842.94], ["TopMetal1", 2339.56, 994.14], ["TopMetal1", 2339.56, 1145.34], ["TopMetal1", 2339.56, 1296.54], ["TopMetal1", 2339.56, 1447.74], ["TopMetal1", 2339.56, 1598.94], ["TopMetal1", 2415.16, 86.94], ["TopMetal1", 2415.16, 238.14], ["TopMetal1", 2415.16, 389.34], ["TopMetal1", 2415.16, 540.54], ["TopMetal1", 2415.16, 691.74], ["TopMetal1", 2415.16, 842.94], ["TopMetal1", 2415.16, 994.14], ["TopMetal1", 2415.16, 1145.34], ["TopMetal1", 2415.16, 1296.54], ["TopMetal1", 2415.16, 1447.74], ["TopMetal1", 2415.16, 1598.94], ["TopMetal1", 2490.76, 86.94], ["TopMetal1", 2490.76, 238.14], ["TopMetal1", 2490.76, 389.34], ["TopMetal1", 2490.76, 540.54], ["TopMetal1", 2490.76, 691.74], ["TopMetal1", 2490.76, 842.94], ["TopMetal1", 2490.76, 994.14], ["TopMetal1", 2490.76, 1145.34], ["TopMetal1", 2490.76, 1296.54], ["TopMetal1", 2490.76, 1447.74], ["TopMetal1", 2490.76, 1598.94], ["TopMetal1", 2566.36, 86.94], ["TopMetal1", 2566.36, 238.14], ["TopMetal1", 2566.36, 389.34], ["TopMetal1", 2566.36, 540.54], ["TopMetal1", 2566.36, 691.74], ["TopMetal1", 2566.36, 842.94], ["TopMetal1", 2566.36, 994.14], ["TopMetal1", 2566.36, 1145.34], ["TopMetal1", 2566.36, 1296.54], ["TopMetal1", 2566.36, 1447.74], ["TopMetal1", 2566.36, 1598.94]]
-sources.VSS = [["TopMetal1", 33.76, 162.54], ["TopMetal1", 33.76, 313.74], ["TopMetal1", 33.76, 464.94], ["TopMetal1", 33.76, 616.14], ["TopMetal1", 33.76, 767.34], ["TopMetal1", 33.76, 918.54], ["TopMetal1", 33.76, 1069.74], ["TopMetal1", 33.76, 1220.94], ["TopMetal1", 33.76, 1372.14], ["TopMetal1", 33.76, 1523.34], ["TopMetal1", 33.76, 1674.54], ["TopMetal1", 109.36, 162.54], ["TopMetal1", 109.36, 313.74], ["TopMetal1", 109.36, 464.94], ["TopMetal1", 109.36, 616.14], ["TopMetal1", 109.36, 767.34], ["TopMetal1", 109.36, 918.54], ["TopMetal1", 109.36, 1069.74], ["TopMetal1", 109.36, 1220.94], ["TopMetal1", 109.36, 1372.14], ["TopMetal1", 109.36, 1523.34], ["TopMetal1", 109.36, 1674.54], ["TopMetal1", 184.96, 162.54], ["TopMetal1", 184.96, 313.74], ["TopMetal1", 184.96, 464.94], ["TopMetal1", 184.96, 616.14], ["TopMetal1", 184.96, 767.34], ["TopMetal1", 184.96, 918.54], ["TopMetal1", 184.96, 1069.74], ["TopMetal1", 184.96, 1220.94], ["TopMetal1", 184.96, 1372.14], ["TopMetal1", 184.96, 1523.34], ["TopMetal1", 184.96, 1674.54], ["TopMetal1", 260.56, 162.54], ["TopMetal1", 260.56, 313.74], ["TopMetal1", 260.56, 464.94], ["TopMetal1", 260.56, 616.14], ["TopMetal1", 260.56, 767.34], ["TopMetal1", 260.56, 918.54], ["TopMetal1", 260.56, 1069.74], ["TopMetal1", 260.56, 1220.94], ["TopMetal1", 260.56, 1372.14], ["TopMetal1", 260.56, 1523.34], ["TopMetal1", 260.56, 1674.54], ["TopMetal1", 336.16, 162.54], ["TopMetal1", 336.16, 313.74], ["TopMetal1", 336.16, 464.94], ["TopMetal1", 336.16, 616.14], ["TopMetal1", 336.16, 767.34], ["TopMetal1", 336.16, 918.54], ["TopMetal1", 336.16, 1069.74], ["TopMetal1", 336.16, 1220.94], ["TopMetal1", 336.16, 1372.14], ["TopMetal1", 336.16, 1523.34], ["TopMetal1", 336.16, 1674.54], ["TopMetal1", 411.76, 162.54], ["TopMetal1", 411.76, 313.74], ["TopMetal1", 411.76, 464.94], ["TopMetal1", 411.76, 616.14], ["TopMetal1", 411.76, 767.34], ["TopMetal1", 411.76, 918.54], ["TopMetal1", 411.76, 1069.74], ["TopMetal1", 411.76, 1220.94], ["TopMetal1", 411.76, 1372.14], ["TopMetal1", 411.76, 1523.34], ["TopMetal1", 411.76, 1674.54], ["TopMetal1", 487.36, 162.54], ["TopMetal1", 487.36, 313.74], ["TopMetal1", 487.36, 464.94], ["TopMetal1", 487.36, 616.14], ["TopMetal1", 487.36, 767.34], ["TopMetal1", 487.36, 918.54], ["TopMetal1", 487.36, 1069.74], ["TopMetal1", 487.36, 1220.94], ["TopMetal1", 487.36, 1372.14], ["TopMetal1", 487.36, 1523.34], ["TopMetal1", 487.36, 1674.54], ["TopMetal1", 562.96, 162.54], ["TopMetal1", 562.96, 313.74], ["TopMetal1", 562.96, 464.94], ["TopMetal1", 562.96, 616.14], ["TopMetal1", 562.96, 767.34], ["TopMetal1", 562.96, 918.54], ["TopMetal1", 562.96, 1069.74], ["TopMetal1", 562.96, 1220.94], ["TopMetal1", 562.96, 1372.14], ["TopMetal1", 562.96, 1523.34], ["TopMetal1", 562.96, 1674.54], ["TopMetal1", 638.56, 162.54], ["TopMetal1", 638.56, 313.74], ["TopMetal1", 638.56, 464.94], ["TopMetal1", 638.56, 616.14], ["TopMetal1", 638.56, 767.34], ["TopMetal1", 638.56, 918.54], ["TopMetal1", 638.56, 1069.74], ["TopMetal1", 638.56, 1220.94], ["TopMetal1", 638.56, 1372.14], ["TopMetal1", 638.56, 1523.34], ["TopMetal1", 638.56, 1674.54], ["TopMetal1", 714.16, 162.54], ["TopMetal1", 714.16, 313.74], ["TopMetal1", 714.16, 464.94], ["TopMetal1", 714.16, 616.14], ["TopMetal1", 714.16, 767.34], ["TopMetal1", 714.16, 918.54], ["TopMetal1", 714.16, 1069.74], ["TopMetal1", 714.16, 1220.94], ["TopMetal1", 714.16, 1372.14], ["TopMetal1", 714.16, 1523.34], ["TopMetal1", 714.16, 1674.54], ["TopMetal1", 789.76, 162.54], ["TopMetal1", 789.76, 313.74], ["TopMetal1", 789.76, 464.94], ["TopMetal1", 789.76, 616.14], ["TopMetal1", 789.76, 767.34], ["TopMetal1", 789.76, 918.54], ["TopMetal1", 789.76, 1069.74], ["TopMetal1", 789.76, 1220.94], ["TopMetal1", 789.76, 1372.14], ["TopMetal1", 789.76, 1523.34], ["TopMetal1", 789.76, 1674.54], ["TopMetal1", 865.36, 162.54], ["TopMetal1", 865.36, 313.74], ["TopMetal1", 865.36, 464.94], ["TopMetal1", 865.36, 616.14], ["TopMetal1", 865.36, 767.34], ["TopMetal1", 865.36, 918.54], ["TopMetal1", 865.36, 1069.74], ["TopMetal1", 865.36, 1220.94], ["TopMetal1", 865.36, 1372.14], ["TopMetal1", 865.36, 1523.34], ["TopMetal1", 865.36, 1674.54], ["TopMetal1", 940.96, 162.54], ["TopMetal1", 940.96, 313.74], ["TopMetal1", 940.96, 464.94], ["TopMetal1", 940.96, 616.14], ["TopMetal1", 940.96, 767.34], ["TopMetal1", 940.96, 918.54], ["TopMetal1", 940.96, 1069.74], ["TopMetal1", 940.96, 1220.94], ["TopMetal1", 940.96, 1372.14], ["TopMetal1", 940.96, 1523.34], ["TopMetal1", 940.96, 1674.54], ["TopMetal1", 1016.56, 162.54], ["TopMetal1", 1016.56, 313.74], ["TopMetal1", 1016.56, 464.94], ["TopMetal1", 1016.56, 616.14], ["TopMetal1", 1016.56, 767.34], ["TopMetal1", 1016.56, 918.54], ["TopMetal1", 1016.56, 1069.74], ["TopMetal1", 1016.56, 1220.94], ["TopMetal1", 1016.56, 1372.14], ["TopMetal1", 1016.56, 1523.34], ["TopMetal1", 1016.56, 1674.54], ["TopMetal1", 1092.16, 162.54], ["TopMetal1", 1092.16, 313.74], ["TopMetal1", 1092.16, 464.94], ["TopMetal1", 1092.16, 616.14], ["TopMetal1", 1092.16, 767.34], ["TopMetal1", 1092.16, 918.54], ["TopMetal1", 1092.16, 1069.74], ["TopMetal1", 1092.16, 1220.94], ["TopMetal1", 1092.16, 1372.14], ["TopMetal1", 1092.16, 1523.34], ["TopMetal1", 1092.16, 1674.54], ["TopMetal1", 1167.76, 162.54], ["TopMetal1", 1167.76, 313.74], ["TopMetal1", 1167.76, 464.94], ["TopMetal1", 1167.76, 616.14], ["TopMetal1", 1167.76, 767.34], ["TopMetal1", 1167.76, 918.54], ["TopMetal1", 1167.76, 1069.74], ["TopMetal1", 1167.76, 1220.94], ["TopMetal1", 1167.76, 1372.14], ["TopMetal1", 1167.76, 1523.34], ["TopMetal1", 1167.76, 1674.54], ["TopMetal1", 1243.36, 162.54], ["TopMetal1", 1243.36, 313.74], ["TopMetal1", 1243.36, 464.94], ["TopMetal1", 1243.36, 616.14], ["TopMetal1", 1243.36, 767.34], ["TopMetal1", 1243.36, 918.54], ["TopMetal1", 1243.36, 1069.74], ["TopMetal1", 1243.36, 1220.94], ["TopMetal1", 1243.36, 1372.14], ["TopMetal1", 1243.36, 1523.34], ["TopMetal1", 1243.36, 1674.54], ["TopMetal1", 1318.96, 162.54], ["TopMetal1", 1318.96, 313.74], ["TopMetal1", 1318.96, 464.94], ["TopMetal1", 1318.96, 616.14], ["TopMetal1", 1318.96, 767.34], ["TopMetal1", 1318.96, 918.54], ["TopMetal1", 1318.96, 1069.74], ["TopMetal1", 1318.96, 1220.94], ["TopMetal1", 1318.96, 1372.14], ["TopMetal1", 1318.96, 1523.34], ["TopMetal1", 1318.96, 1674.54], ["TopMetal1", 1394.56, 162.54], ["TopMetal1", 1394.56, 313.74], ["TopMetal1", 1394.56, 464.94], ["TopMetal1", 1394.56, 616.14], ["TopMetal1", 1394.56, 767.34], ["TopMetal1", 1394.56, 918.54], ["TopMetal1", 1394.56, 1069.74], ["TopMetal1", 1394.56, 1220.94], ["TopMetal1", 1394.56, 1372.14], ["TopMetal1", 1394.56, 1523.34], ["TopMetal1", 1394.56, 1674.54], ["TopMetal1", 1470.16, 162.54], ["TopMetal1", 1470.16, 313.74], ["TopMetal1", 1470.16, 464.94], ["TopMetal1", 1470.16, 616.14], ["TopMetal1", 1470.16, 767.34], ["TopMetal1", 1470.16, 918.54], ["TopMetal1", 1470.16, 1069.74], ["TopMetal1", 1470.16, 1220.94], ["TopMetal1", 1470.16, 1372.14], ["TopMetal1", 1470.16, 1523.34], ["TopMetal1", 1470.16, 1674.54], ["TopMetal1", 1545.76, 162.54], ["TopMetal1", 1545.76, 313.74], ["TopMetal1", 1545.76, 464.94], ["TopMetal1", 1545.76, 616.14], ["TopMetal1", 1545.76, 767.34], ["TopMetal1", 1545.76, 918.54], ["TopMetal1", 1545.76, 1069.74], ["TopMetal1", 1545.76, 1220.94], ["TopMetal1", 1545.76, 1372.14], ["TopMetal1", 1545.76, 1523.34], ["TopMetal1", 1545.76, 1674.54], ["TopMetal1", 1621.36, 162.54], ["TopMetal1", 1621.36, 313.74], ["TopMetal1", 1621.36, 464.94], ["TopMetal1", 1621.36, 616.14], ["TopMetal1", 1621.36, 767.34], ["TopMetal1", 1621.36, 918.54], ["TopMetal1", 1621.36, 1069.74], ["TopMetal1", 1621.36, 1220.94], ["TopMetal1", 1621.36, 1372.14], ["TopMetal1", 1621.36, 1523.34], ["TopMetal1", 1621.36, 1674.54], ["TopMetal1", 1696.96, 162.54], ["TopMetal1", 1696.96, 313.74], ["TopMetal1", 1696.96, 464.94], ["TopMetal1", 1696.96, 616.14], ["TopMetal1", 1696.96, 767.34], ["TopMetal1", 1696.96, 918.54], ["TopMetal1", 1696.96, 1069.74], ["TopMetal1", 1696.96, 1220.94], ["TopMetal1", 1696.96, 1372.14], ["TopMetal1", 1696.96, 1523.34], ["TopMetal1", 1696.96, 1674.54], ["TopMetal1", 1772.56, 162.54], ["TopMetal1", 1772.56, 313.74], ["TopMetal1", 1772.56, 464.94], ["TopMetal1", 1772.56, 616.14], ["TopMetal1", 1772.56, 767.34], ["TopMetal1", 1772.56, 918.54], ["TopMetal1", 1772.56, 1069.74], ["TopMetal1", 1772.56, 1220.94], ["TopMetal1", 1772.56, 1372.14], ["TopMetal1", 1772.56, 1523.34], ["TopMetal1", 1772.56, 1674.54], ["TopMetal1", 1848.16, 162.54], ["TopMetal1", 1848.16, 313.74], ["TopMetal1", 1848.16, 464.94], ["TopMetal1", 1848.16, 616.14], ["TopMetal1", 1848.16, 767.34], ["TopMetal1", 1848.16, 918.54], ["TopMetal1", 1848.16, 1069.74], ["TopMetal1", 1848.16, 1220.94], ["TopMetal1", 1848.16, 1372.14], ["TopMetal1", 1848.16, 1523.34], ["TopMetal1", 1848.16, 1674.54], ["TopMetal1", 1923.76, 162.54], ["TopMetal1", 1923.76, 313.74], ["TopMetal1", 1923.76, 464.94], ["TopMetal1", 1923.76, 616.14], ["TopMetal1", 1923.76, 767.34], ["TopMetal1", 1923.76, 918.54], ["TopMetal1", 1923.76, 1069.74], ["TopMetal1", 1923.76, 1220.94], ["TopMetal1", 1923.76, 1372.14], ["TopMetal1", 1923.76, 1523.34], ["TopMetal1", 1923.76, 1674.54], ["TopMetal1", 1999.36, 162.54], ["TopMetal1", 1999.36, 313.74], ["TopMetal1", 1999.36, 464.94], ["TopMetal1", 1999.36, 616.14], ["TopMetal1", 1999.36, 767.34], ["TopMetal1", 1999.36, 918.54], ["TopMetal1", 1999.36, 1069.74], ["TopMetal1", 1999.36, 1220.94], ["TopMetal1", 1999.36, 1372.14], ["TopMetal1", 1999.36, 1523.34], ["TopMetal1", 1999.36, 1674.54], ["TopMetal1", 2074.96, 162.54], ["TopMetal1", 2074.96, 313.74], ["TopMetal1", 2074.96, 464.94], ["TopMetal1", 2074.96, 616.14], ["TopMetal1", 2074.96, 767.34], ["TopMetal1", 2074.96, 918.54], ["TopMetal1", 2074.96, 1069.74], ["TopMetal1", 2074.96, 1220.94], ["TopMetal1", 2074.96, 1372.14], ["TopMetal1", 2074.96, 1523.34], ["TopMetal1", 2074.96, 1674.54], ["TopMetal1", 2150.56, 162.54], ["TopMetal1", 2150.56, 313.74], ["TopMetal1", 2150.56, 464.94], ["TopMetal1", 2150.56, 616.14], ["TopMetal1", 2150.56, 767.34], ["TopMetal1", 2150.56, 918.54], ["TopMetal1", 2150.56, 1069.74], ["TopMetal1", 2150.56, 1220.94], ["TopMetal1", 2150.56, 1372.14], ["TopMetal1", 2150.56, 1523.34], ["TopMetal1", 2150.56, 1674.54], ["TopMetal1", 2226.16, 162.54], ["TopMetal1", 2226.16, 313.74], ["TopMetal1", 2226.16, 464.94], ["TopMetal1", 2226.16, 616.14], ["TopMetal1", 2226.16, 767.34], ["TopMetal1", 2226.16, 918.54], ["TopMetal1", 2226.16, 1069.74], ["TopMetal1", 2226.16, 1220.94], ["TopMetal1", 2226.16, 1372.14], ["TopMetal1", 2226.16, 1523.34], ["TopMetal1", 2226.16, 1674.54], ["TopMetal1", 2301.76, 162.54], ["TopMetal1", 2301.76, 313.74], ["TopMetal1", 2301.76, 464.94], ["TopMetal1", 2301.76, 616.14], ["TopMetal1", 2301.76, 767.34], ["TopMetal1", 2301.76, 918.54], ["TopMetal1", 2301.76, 1069.74], ["TopMetal1", 2301.76, 1220.94], ["TopMetal1", 2301.76, 1372.14], ["TopMetal1", 2301.76, 1523.34], ["TopMetal1", 2301.76, 1674.54], ["TopMetal1", 2377.36, 162.54], ["TopMetal1", 2377.36, 313.74], ["TopMetal1", 2377.36, 464.94], ["TopMetal1", 2377.36, 616.14], ["TopMetal1", 2377.36, 767.34], ["TopMetal1", 2377.36, 918.54], ["TopMetal1", 2377.36, 1069.74], ["TopMetal1", 2377.36, 1220.94], ["TopMetal1", 2377.36, 1372.14], ["TopMetal1", 2377.36, 1523.34], ["TopMetal1", 2377.36, 1674.54], ["TopMetal1", 2452.96, 162.54], ["TopMetal1", 2452.96, 313.74], ["TopMetal1", 2452.96, 464.94], ["TopMetal1", 2452.96, 616.14], ["TopMetal1", 2452.96, 767.34], ["TopMetal1", 2452.96, 918.54], ["TopMetal1", 2452.96, 1069.74], ["TopMetal1", 2452.96, 1220.94], ["TopMetal1", 2452.96, 1372.14], ["TopMetal1", 2452.96, 1523.34], ["TopMetal1", 2452.96, 1674.54], ["TopMetal1", 2528.56, 162.54], ["TopMetal1", 2528.56, 313.74], ["TopMetal1", 2528.56, 464.94], ["TopMetal1", 2528.56, 616.14], ["TopMetal1", 2528.56, 767.34], ["TopMetal1", 2528.56, 918.54], ["TopMetal1", 2528.56, 1069.74], ["TopMetal1", 2528.56, 1220.94], ["TopMetal1", 2528.56, 1372.14], ["TopMetal1", 2528.56, 1523.34], ["TopMetal1", 2528.56, 1674.54]]
+sources.VDD = [["TopMetal1", 68.68, 86.94], ["TopMetal1", 68.68, 238.14], ["TopMetal1", 68.68, 389.34], ["TopMetal1", 68.68, 540.54], ["TopMetal1", 68.68, 691.74], ["TopMetal1", 68.68, 842.94], ["TopMetal1", 68.68, 994.14], ["TopMetal1", 68.68, 1145.34], ["TopMetal1", 68.68, 1296.54], ["TopMetal1", 68.68, 1447.74], ["TopMetal1", 68.68, 1598.94], ["TopMetal1", 144.28, 86.94], ["TopMetal1", 144.28, 238.14], ["TopMetal1", 144.28, 389.34], ["TopMetal1", 144.28, 540.54], ["TopMetal1", 144.28, 691.74], ["TopMetal1", 144.28, 842.94], ["TopMetal1", 144.28, 994.14], ["TopMetal1", 144.28, 1145.34], ["TopMetal1", 144.28, 1296.54], ["TopMetal1", 144.28, 1447.74], ["TopMetal1", 144.28, 1598.94], ["TopMetal1", 219.88, 86.94], ["TopMetal1", 219.88, 238.14], ["TopMetal1", 219.88, 389.34], ["TopMetal1", 219.88, 540.54], ["TopMetal1", 219.88, 691.74], ["TopMetal1", 219.88, 842.94], ["TopMetal1", 219.88, 994.14], ["TopMetal1", 219.88, 1145.34], ["TopMetal1", 219.88, 1296.54], ["TopMetal1", 219.88, 1447.74], ["TopMetal1", 219.88, 1598.94], ["TopMetal1", 295.48, 86.94], ["TopMetal1", 295.48, 238.14], ["TopMetal1", 295.48, 389.34], ["TopMetal1", 295.48, 540.54], ["TopMetal1", 295.48, 691.74], ["TopMetal1", 295.48, 842.94], ["TopMetal1", 295.48, 994.14], ["TopMetal1", 295.48, 1145.34], ["TopMetal1", 295.48, 1296.54], ["TopMetal1", 295.48, 1447.74], ["TopMetal1", 295.48, 1598.94], ["TopMetal1", 371.08, 86.94], ["TopMetal1", 371.08, 238.14], ["TopMetal1", 371.08, 389.34], ["TopMetal1", 371.08, 540.54], ["TopMetal1", 371.08, 691.74], ["TopMetal1", 371.08, 842.94], ["TopMetal1", 371.08, 994.14], ["TopMetal1", 371.08, 1145.34], ["TopMetal1", 371.08, 1296.54], ["TopMetal1", 371.08, 1447.74], ["TopMetal1", 371.08, 1598.94], ["TopMetal1", 446.68, 86.94], ["TopMetal1", 446.68, 238.14], ["TopMetal1", 446.68, 389.34], ["TopMetal1", 446.68, 540.54], ["TopMetal1", 446.68, 691.74], ["TopMetal1", 446.68, 842.94], ["TopMetal1", 446.68, 994.14], ["TopMetal1", 446.68, 1145.34], ["TopMetal1", 446.68, 1296.54], ["TopMetal1", 446.68, 1447.74], ["TopMetal1", 446.68, 1598.94], ["TopMetal1", 522.28, 86.94], ["TopMetal1", 522.28, 238.14], ["TopMetal1", 522.28, 389.34], ["TopMetal1", 522.28, 540.54], ["TopMetal1", 522.28, 691.74], ["TopMetal1", 522.28, 842.94], ["TopMetal1", 522.28, 994.14], ["TopMetal1", 522.28, 1145.34], ["TopMetal1", 522.28, 1296.54], ["TopMetal1", 522.28, 1447.74], ["TopMetal1", 522.28, 1598.94], ["TopMetal1", 597.88, 86.94], ["TopMetal1", 597.88, 238.14], ["TopMetal1", 597.88, 389.34], ["TopMetal1", 597.88, 540.54], ["TopMetal1", 597.88, 691.74], ["TopMetal1", 597.88, 842.94], ["TopMetal1", 597.88, 994.14], ["TopMetal1", 597.88, 1145.34], ["TopMetal1", 597.88, 1296.54], ["TopMetal1", 597.88, 1447.74], ["TopMetal1", 597.88, 1598.94], ["TopMetal1", 673.48, 86.94], ["TopMetal1", 673.48, 238.14], ["TopMetal1", 673.48, 389.34], ["TopMetal1", 673.48, 540.54], ["TopMetal1", 673.48, 691.74], ["TopMetal1", 673.48, 842.94], ["TopMetal1", 673.48, 994.14], ["TopMetal1", 673.48, 1145.34], ["TopMetal1", 673.48, 1296.54], ["TopMetal1", 673.48, 1447.74], ["TopMetal1", 673.48, 1598.94], ["TopMetal1", 749.08, 86.94], ["TopMetal1", 749.08, 238.14], ["TopMetal1", 749.08, 389.34], ["TopMetal1", 749.08, 540.54], ["TopMetal1", 749.08, 691.74], ["TopMetal1", 749.08, 842.94], ["TopMetal1", 749.08, 994.14], ["TopMetal1", 749.08, 1145.34], ["TopMetal1", 749.08, 1296.54], ["TopMetal1", 749.08, 1447.74], ["TopMetal1", 749.08, 1598.94], ["TopMetal1", 824.68, 86.94], ["TopMetal1", 824.68, 238.14], ["TopMetal1", 824.68, 389.34], ["TopMetal1", 824.68, 540.54], ["TopMetal1", 824.68, 691.74], ["TopMetal1", 824.68, 842.94], ["TopMetal1", 824.68, 994.14], ["TopMetal1", 824.68, 1145.34], ["TopMetal1", 824.68, 1296.54], ["TopMetal1", 824.68, 1447.74], ["TopMetal1", 824.68, 1598.94], ["TopMetal1", 900.28, 86.94], ["TopMetal1", 900.28, 238.14], ["TopMetal1", 900.28, 389.34], ["TopMetal1", 900.28, 540.54], ["TopMetal1", 900.28, 691.74], ["TopMetal1", 900.28, 842.94], ["TopMetal1", 900.28, 994.14], ["TopMetal1", 900.28, 1145.34], ["TopMetal1", 900.28, 1296.54], ["TopMetal1", 900.28, 1447.74], ["TopMetal1", 900.28, 1598.94], ["TopMetal1", 975.88, 86.94], ["TopMetal1", 975.88, 238.14], ["TopMetal1", 975.88, 389.34], ["TopMetal1", 975.88, 540.54], ["TopMetal1", 975.88, 691.74], ["TopMetal1", 975.88, 842.94], ["TopMetal1", 975.88, 994.14], ["TopMetal1", 975.88, 1145.34], ["TopMetal1", 975.88, 1296.54], ["TopMetal1", 975.88, 1447.74], ["TopMetal1", 975.88, 1598.94], ["TopMetal1", 1051.48, 86.94], ["TopMetal1", 1051.48, 238.14], ["TopMetal1", 1051.48, 389.34], ["TopMetal1", 1051.48, 540.54], ["TopMetal1", 1051.48, 691.74], ["TopMetal1", 1051.48, 842.94], ["TopMetal1", 1051.48, 994.14], ["TopMetal1", 1051.48, 1145.34], ["TopMetal1", 1051.48, 1296.54], ["TopMetal1", 1051.48, 1447.74], ["TopMetal1", 1051.48, 1598.94], ["TopMetal1", 1127.08, 86.94], ["TopMetal1", 1127.08, 238.14], ["TopMetal1", 1127.08, 389.34], ["TopMetal1", 1127.08, 540.54], ["TopMetal1", 1127.08, 691.74], ["TopMetal1", 1127.08, 842.94], ["TopMetal1", 1127.08, 994.14], ["TopMetal1", 1127.08, 1145.34], ["TopMetal1", 1127.08, 1296.54], ["TopMetal1", 1127.08, 1447.74], ["TopMetal1", 1127.08, 1598.94], ["TopMetal1", 1202.68, 86.94], ["TopMetal1", 1202.68, 238.14], ["TopMetal1", 1202.68, 389.34], ["TopMetal1", 1202.68, 540.54], ["TopMetal1", 1202.68, 691.74], ["TopMetal1", 1202.68, 842.94], ["TopMetal1", 1202.68, 994.14], ["TopMetal1", 1202.68, 1145.34], ["TopMetal1", 1202.68, 1296.54], ["TopMetal1", 1202.68, 1447.74], ["TopMetal1", 1202.68, 1598.94], ["TopMetal1", 1278.28, 86.94], ["TopMetal1", 1278.28, 238.14], ["TopMetal1", 1278.28, 389.34], ["TopMetal1", 1278.28, 540.54], ["TopMetal1", 1278.28, 691.74], ["TopMetal1", 1278.28, 842.94], ["TopMetal1", 1278.28, 994.14], ["TopMetal1", 1278.28, 1145.34], ["TopMetal1", 1278.28, 1296.54], ["TopMetal1", 1278.28, 1447.74], ["TopMetal1", 1278.28, 1598.94], ["TopMetal1", 1353.88, 86.94], ["TopMetal1", 1353.88, 238.14], ["TopMetal1", 1353.88, 389.34], ["TopMetal1", 1353.88, 540.54], ["TopMetal1", 1353.88, 691.74], ["TopMetal1", 1353.88, 842.94], ["TopMetal1", 1353.88, 994.14], ["TopMetal1", 1353.88, 1145.34], ["TopMetal1", 1353.88, 1296.54], ["TopMetal1", 1353.88, 1447.74], ["TopMetal1", 1353.88, 1598.94], ["TopMetal1", 1429.48, 86.94], ["TopMetal1", 1429.48, 238.14], ["TopMetal1", 1429.48, 389.34], ["TopMetal1", 1429.48, 540.54], ["TopMetal1", 1429.48, 691.74], ["TopMetal1", 1429.48, 842.94], ["TopMetal1", 1429.48, 994.14], ["TopMetal1", 1429.48, 1145.34], ["TopMetal1", 1429.48, 1296.54], ["TopMetal1", 1429.48, 1447.74], ["TopMetal1", 1429.48, 1598.94], ["TopMetal1", 1505.08, 86.94], ["TopMetal1", 1505.08, 238.14], ["TopMetal1", 1505.08, 389.34], ["TopMetal1", 1505.08, 540.54], ["TopMetal1", 1505.08, 691.74], ["TopMetal1", 1505.08, 842.94], ["TopMetal1", 1505.08, 994.14], ["TopMetal1", 1505.08, 1145.34], ["TopMetal1", 1505.08, 1296.54], ["TopMetal1", 1505.08, 1447.74], ["TopMetal1", 1505.08, 1598.94], ["TopMetal1", 1580.68, 86.94], ["TopMetal1", 1580.68, 238.14], ["TopMetal1", 1580.68, 389.34], ["TopMetal1", 1580.68, 540.54], ["TopMetal1", 1580.68, 691.74], ["TopMetal1", 1580.68, 842.94], ["TopMetal1", 1580.68, 994.14], ["TopMetal1", 1580.68, 1145.34], ["TopMetal1", 1580.68, 1296.54], ["TopMetal1", 1580.68, 1447.74], ["TopMetal1", 1580.68, 1598.94], ["TopMetal1", 1656.28, 86.94], ["TopMetal1", 1656.28, 238.14], ["TopMetal1", 1656.28, 389.34], ["TopMetal1", 1656.28, 540.54], ["TopMetal1", 1656.28, 691.74], ["TopMetal1", 1656.28, 842.94], ["TopMetal1", 1656.28, 994.14], ["TopMetal1", 1656.28, 1145.34], ["TopMetal1", 1656.28, 1296.54], ["TopMetal1", 1656.28, 1447.74], ["TopMetal1", 1656.28, 1598.94], ["TopMetal1", 1731.88, 86.94], ["TopMetal1", 1731.88, 238.14], ["TopMetal1", 1731.88, 389.34], ["TopMetal1", 1731.88, 540.54], ["TopMetal1", 1731.88, 691.74], ["TopMetal1", 1731.88, 842.94], ["TopMetal1", 1731.88, 994.14], ["TopMetal1", 1731.88, 1145.34], ["TopMetal1", 1731.88, 1296.54], ["TopMetal1", 1731.88, 1447.74], ["TopMetal1", 1731.88, 1598.94], ["TopMetal1", 1807.48, 86.94], ["TopMetal1", 1807.48, 238.14], ["TopMetal1", 1807.48, 389.34], ["TopMetal1", 1807.48, 540.54], ["TopMetal1", 1807.48, 691.74], ["TopMetal1", 1807.48, 842.94], ["TopMetal1", 1807.48, 994.14], ["TopMetal1", 1807.48, 1145.34], ["TopMetal1", 1807.48, 1296.54], ["TopMetal1", 1807.48, 1447.74], ["TopMetal1", 1807.48, 1598.94], ["TopMetal1", 1883.08, 86.94], ["TopMetal1", 1883.08, 238.14], ["TopMetal1", 1883.08, 389.34], ["TopMetal1", 1883.08, 540.54], ["TopMetal1", 1883.08, 691.74], ["TopMetal1", 1883.08, 842.94], ["TopMetal1", 1883.08, 994.14], ["TopMetal1", 1883.08, 1145.34], ["TopMetal1", 1883.08, 1296.54], ["TopMetal1", 1883.08, 1447.74], ["TopMetal1", 1883.08, 1598.94], ["TopMetal1", 1958.68, 86.94], ["TopMetal1", 1958.68, 238.14], ["TopMetal1", 1958.68, 389.34], ["TopMetal1", 1958.68, 540.54], ["TopMetal1", 1958.68, 691.74], ["TopMetal1", 1958.68, 842.94], ["TopMetal1", 1958.68, 994.14], ["TopMetal1", 1958.68, 1145.34], ["TopMetal1", 1958.68, 1296.54], ["TopMetal1", 1958.68, 1447.74], ["TopMetal1", 1958.68, 1598.94], ["TopMetal1", 2034.28, 86.94], ["TopMetal1", 2034.28, 238.14], ["TopMetal1", 2034.28, 389.34], ["TopMetal1", 2034.28, 540.54], ["TopMetal1", 2034.28, 691.74], ["TopMetal1", 2034.28, 842.94], ["TopMetal1", 2034.28, 994.14], ["TopMetal1", 2034.28, 1145.34], ["TopMetal1", 2034.28, 1296.54], ["TopMetal1", 2034.28, 1447.74], ["TopMetal1", 2034.28, 1598.94], ["TopMetal1", 2109.88, 86.94], ["TopMetal1", 2109.88, 238.14], ["TopMetal1", 2109.88, 389.34], ["TopMetal1", 2109.88, 540.54], ["TopMetal1", 2109.88, 691.74], ["TopMetal1", 2109.88, 842.94], ["TopMetal1", 2109.88, 994.14], ["TopMetal1", 2109.88, 1145.34], ["TopMetal1", 2109.88, 1296.54], ["TopMetal1", 2109.88, 1447.74], ["TopMetal1", 2109.88, 1598.94], ["TopMetal1", 2185.48, 86.94], ["TopMetal1", 2185.48, 238.14], ["TopMetal1", 2185.48, 389.34], ["TopMetal1", 2185.48, 540.54], ["TopMetal1", 2185.48, 691.74], ["TopMetal1", 2185.48, 842.94], ["TopMetal1", 2185.48, 994.14], ["TopMetal1", 2185.48, 1145.34], ["TopMetal1", 2185.48, 1296.54], ["TopMetal1", 2185.48, 1447.74], ["TopMetal1", 2185.48, 1598.94], ["TopMetal1", 2261.08, 86.94], ["TopMetal1", 2261.08, 238.14], ["TopMetal1", 2261.08, 389.34], ["TopMetal1", 2261.08, 540.54], ["TopMetal1", 2261.08, 691.74], ["TopMetal1", 2261.08, 842.94], ["TopMetal1", 2261.08, 994.14], ["TopMetal1", 2261.08, 1145.34], ["TopMetal1", 2261.08, 1296.54], ["TopMetal1", 2261.08, 1447.74], ["TopMetal1", 2261.08, 1598.94], ["TopMetal1", 2336.68, 86.94], ["TopMetal1", 2336.68, 238.14], ["TopMetal1", 2336.68, 389.34], ["TopMetal1", 2336.68, 540.54], ["TopMetal1", 2336.68, 691.74], ["TopMetal1", 2336.68, 842.94], ["TopMetal1", 2336.68, 994.14], ["TopMetal1", 2336.68, 1145.34], ["TopMetal1", 2336.68, 1296.54], ["TopMetal1", 2336.68, 1447.74], ["TopMetal1", 2336.68, 1598.94], ["TopMetal1", 2412.28, 86.94], ["TopMetal1", 2412.28, 238.14], ["TopMetal1", 2412.28, 389.34], ["TopMetal1", 2412.28, 540.54], ["TopMetal1", 2412.28, 691.74], ["TopMetal1", 2412.28, 842.94], ["TopMetal1", 2412.28, 994.14], ["TopMetal1", 2412.28, 1145.34], ["TopMetal1", 2412.28, 1296.54], ["TopMetal1", 2412.28, 1447.74], ["TopMetal1", 2412.28, 1598.94], ["TopMetal1", 2487.88, 86.94], ["TopMetal1", 2487.88, 238.14], ["TopMetal1", 2487.88, 389.34], ["TopMetal1", 2487.88, 540.54], ["TopMetal1", 2487.88, 691.74], ["TopMetal1", 2487.88, 842.94], ["TopMetal1", 2487.88, 994.14], ["TopMetal1", 2487.88, 1145.34], ["TopMetal1", 2487.88, 1296.54], ["TopMetal1", 2487.88, 1447.74], ["TopMetal1", 2487.88, 1598.94], ["TopMetal1", 2563.48, 86.94], ["TopMetal1", 2563.48, 238.14], ["TopMetal1", 2563.48, 389.34], ["TopMetal1", 2563.48, 540.54], ["TopMetal1", 2563.48, 691.74], ["TopMetal1", 2563.48, 842.94], ["TopMetal1", 2563.48, 994.14], ["TopMetal1", 2563.48, 1145.34], ["TopMetal1", 2563.48, 1296.54], ["TopMetal1", 2563.48, 1447.74], ["TopMetal1", 2563.48, 1598.94]]
+sources.VSS = [["TopMetal1", 30.88, 162.54], ["TopMetal1", 30.88, 313.74], ["TopMetal1", 30.88, 464.94], ["TopMetal1", 30.88, 616.14], ["TopMetal1", 30.88, 767.34], ["TopMetal1", 30.88, 918.54], ["TopMetal1", 30.88, 1069.74], ["TopMetal1", 30.88, 1220.94], ["TopMetal1", 30.88, 1372.14], ["TopMetal1", 30.88, 1523.34], ["TopMetal1", 30.88, 1674.54], ["TopMetal1", 106.48, 162.54], ["TopMetal1", 106.48, 313.74], ["TopMetal1", 106.48, 464.94], ["TopMetal1", 106.48, 616.14], ["TopMetal1", 106.48, 767.34], ["TopMetal1", 106.48, 918.54], ["TopMetal1", 106.48, 1069.74], ["TopMetal1", 106.48, 1220.94], ["TopMetal1", 106.48, 1372.14], ["TopMetal1", 106.48, 1523.34], ["TopMetal1", 106.48, 1674.54], ["TopMetal1", 182.08, 162.54], ["TopMetal1", 182.08, 313.74], ["TopMetal1", 182.08, 464.94], ["TopMetal1", 182.08, 616.14], ["TopMetal1", 182.08, 767.34], ["TopMetal1", 182.08, 918.54], ["TopMetal1", 182.08, 1069.74], ["TopMetal1", 182.08, 1220.94], ["TopMetal1", 182.08, 1372.14], ["TopMetal1", 182.08, 1523.34], ["TopMetal1", 182.08, 1674.54], ["TopMetal1", 257.68, 162.54], ["TopMetal1", 257.68, 313.74], ["TopMetal1", 257.68, 464.94], ["TopMetal1", 257.68, 616.14], ["TopMetal1", 257.68, 767.34], ["TopMetal1", 257.68, 918.54], ["TopMetal1", 257.68, 1069.74], ["TopMetal1", 257.68, 1220.94], ["TopMetal1", 257.68, 1372.14], ["TopMetal1", 257.68, 1523.34], ["TopMetal1", 257.68, 1674.54], ["TopMetal1", 333.28, 162.54], ["TopMetal1", 333.28, 313.74], ["TopMetal1", 333.28, 464.94], ["TopMetal1", 333.28, 616.14], ["TopMetal1", 333.28, 767.34], ["TopMetal1", 333.28, 918.54], ["TopMetal1", 333.28, 1069.74], ["TopMetal1", 333.28, 1220.94], ["TopMetal1", 333.28, 1372.14], ["TopMetal1", 333.28, 1523.34], ["TopMetal1", 333.28, 1674.54], ["TopMetal1", 408.88, 162.54], ["TopMetal1", 408.88, 313.74], ["TopMetal1", 408.88, 464.94], ["TopMetal1", 408.88, 616.14], ["TopMetal1", 408.88, 767.34], ["TopMetal1", 408.88, 918.54], ["TopMetal1", 408.88, 1069.74], ["TopMetal1", 408.88, 1220.94], ["TopMetal1", 408.88, 1372.14], ["TopMetal1", 408.88, 1523.34], ["TopMetal1", 408.88, 1674.54], ["TopMetal1", 484.48, 162.54], ["TopMetal1", 484.48, 313.74], ["TopMetal1", 484.48, 464.94], ["TopMetal1", 484.48, 616.14], ["TopMetal1", 484.48, 767.34], ["TopMetal1", 484.48, 918.54], ["TopMetal1", 484.48, 1069.74], ["TopMetal1", 484.48, 1220.94], ["TopMetal1", 484.48, 1372.14], ["TopMetal1", 484.48, 1523.34], ["TopMetal1", 484.48, 1674.54], ["TopMetal1", 560.08, 162.54], ["TopMetal1", 560.08, 313.74], ["TopMetal1", 560.08, 464.94], ["TopMetal1", 560.08, 616.14], ["TopMetal1", 560.08, 767.34], ["TopMetal1", 560.08, 918.54], ["TopMetal1", 560.08, 1069.74], ["TopMetal1", 560.08, 1220.94], ["TopMetal1", 560.08, 1372.14], ["TopMetal1", 560.08, 1523.34], ["TopMetal1", 560.08, 1674.54], ["TopMetal1", 635.68, 162.54], ["TopMetal1", 635.68, 313.74], ["TopMetal1", 635.68, 464.94], ["TopMetal1", 635.68, 616.14], ["TopMetal1", 635.68, 767.34], ["TopMetal1", 635.68, 918.54], ["TopMetal1", 635.68, 1069.74], ["TopMetal1", 635.68, 1220.94], ["TopMetal1", 635.68, 1372.14], ["TopMetal1", 635.68, 1523.34], ["TopMetal1", 635.68, 1674.54], ["TopMetal1", 711.28, 162.54], ["TopMetal1", 711.28, 313.74], ["TopMetal1", 711.28, 464.94], ["TopMetal1", 711.28, 616.14], ["TopMetal1", 711.28, 767.34], ["TopMetal1", 711.28, 918.54], ["TopMetal1", 711.28, 1069.74], ["TopMetal1", 711.28, 1220.94], ["TopMetal1", 711.28, 1372.14], ["TopMetal1", 711.28, 1523.34], ["TopMetal1", 711.28, 1674.54], ["TopMetal1", 786.88, 162.54], ["TopMetal1", 786.88, 313.74], ["TopMetal1", 786.88, 464.94], ["TopMetal1", 786.88, 616.14], ["TopMetal1", 786.88, 767.34], ["TopMetal1", 786.88, 918.54], ["TopMetal1", 786.88, 1069.74], ["TopMetal1", 786.88, 1220.94], ["TopMetal1", 786.88, 1372.14], ["TopMetal1", 786.88, 1523.34], ["TopMetal1", 786.88, 1674.54], ["TopMetal1", 862.48, 162.54], ["TopMetal1", 862.48, 313.74], ["TopMetal1", 862.48, 464.94], ["TopMetal1", 862.48, 616.14], ["TopMetal1", 862.48, 767.34], ["TopMetal1", 862.48, 918.54], ["TopMetal1", 862.48, 1069.74], ["TopMetal1", 862.48, 1220.94], ["TopMetal1", 862.48, 1372.14], ["TopMetal1", 862.48, 1523.34], ["TopMetal1", 862.48, 1674.54], ["TopMetal1", 938.08, 162.54], ["TopMetal1", 938.08, 313.74], ["TopMetal1", 938.08, 464.94], ["TopMetal1", 938.08, 616.14], ["TopMetal1", 938.08, 767.34], ["TopMetal1", 938.08, 918.54], ["TopMetal1", 938.08, 1069.74], ["TopMetal1", 938.08, 1220.94], ["TopMetal1", 938.08, 1372.14], ["TopMetal1", 938.08, 1523.34], ["TopMetal1", 938.08, 1674.54], ["TopMetal1", 1013.68, 162.54], ["TopMetal1", 1013.68, 313.74], ["TopMetal1", 1013.68, 464.94], ["TopMetal1", 1013.68, 616.14], ["TopMetal1", 1013.68, 767.34], ["TopMetal1", 1013.68, 918.54], ["TopMetal1", 1013.68, 1069.74], ["TopMetal1", 1013.68, 1220.94], ["TopMetal1", 1013.68, 1372.14], ["TopMetal1", 1013.68, 1523.34], ["TopMetal1", 1013.68, 1674.54], ["TopMetal1", 1089.28, 162.54], ["TopMetal1", 1089.28, 313.74], ["TopMetal1", 1089.28, 464.94], ["TopMetal1", 1089.28, 616.14], ["TopMetal1", 1089.28, 767.34], ["TopMetal1", 1089.28, 918.54], ["TopMetal1", 1089.28, 1069.74], ["TopMetal1", 1089.28, 1220.94], ["TopMetal1", 1089.28, 1372.14], ["TopMetal1", 1089.28, 1523.34], ["TopMetal1", 1089.28, 1674.54], ["TopMetal1", 1164.88, 162.54], ["TopMetal1", 1164.88, 313.74], ["TopMetal1", 1164.88, 464.94], ["TopMetal1", 1164.88, 616.14], ["TopMetal1", 1164.88, 767.34], ["TopMetal1", 1164.88, 918.54], ["TopMetal1", 1164.88, 1069.74], ["TopMetal1", 1164.88, 1220.94], ["TopMetal1", 1164.88, 1372.14], ["TopMetal1", 1164.88, 1523.34], ["TopMetal1", 1164.88, 1674.54], ["TopMetal1", 1240.48, 162.54], ["TopMetal1", 1240.48, 313.74], ["TopMetal1", 1240.48, 464.94], ["TopMetal1", 1240.48, 616.14], ["TopMetal1", 1240.48, 767.34], ["TopMetal1", 1240.48, 918.54], ["TopMetal1", 1240.48, 1069.74], ["TopMetal1", 1240.48, 1220.94], ["TopMetal1", 1240.48, 1372.14], ["TopMetal1", 1240.48, 1523.34], ["TopMetal1", 1240.48, 1674.54], ["TopMetal1", 1316.08, 162.54], ["TopMetal1", 1316.08, 313.74], ["TopMetal1", 1316.08, 464.94], ["TopMetal1", 1316.08, 616.14], ["TopMetal1", 1316.08, 767.34], ["TopMetal1", 1316.08, 918.54], ["TopMetal1", 1316.08, 1069.74], ["TopMetal1", 1316.08, 1220.94], ["TopMetal1", 1316.08, 1372.14], ["TopMetal1", 1316.08, 1523.34], ["TopMetal1", 1316.08, 1674.54], ["TopMetal1", 1391.68, 162.54], ["TopMetal1", 1391.68, 313.74], ["TopMetal1", 1391.68, 464.94], ["TopMetal1", 1391.68, 616.14], ["TopMetal1", 1391.68, 767.34], ["TopMetal1", 1391.68, 918.54], ["TopMetal1", 1391.68, 1069.74], ["TopMetal1", 1391.68, 1220.94], ["TopMetal1", 1391.68, 1372.14], ["TopMetal1", 1391.68, 1523.34], ["TopMetal1", 1391.68, 1674.54], ["TopMetal1", 1467.28, 162.54], ["TopMetal1", 1467.28, 313.74], ["TopMetal1", 1467.28, 464.94], ["TopMetal1", 1467.28, 616.14], ["TopMetal1", 1467.28, 767.34], ["TopMetal1", 1467.28, 918.54], ["TopMetal1", 1467.28, 1069.74], ["TopMetal1", 1467.28, 1220.94], ["TopMetal1", 1467.28, 1372.14], ["TopMetal1", 1467.28, 1523.34], ["TopMetal1", 1467.28, 1674.54], ["TopMetal1", 1542.88, 162.54], ["TopMetal1", 1542.88, 313.74], ["TopMetal1", 1542.88, 464.94], ["TopMetal1", 1542.88, 616.14], ["TopMetal1", 1542.88, 767.34], ["TopMetal1", 1542.88, 918.54], ["TopMetal1", 1542.88, 1069.74], ["TopMetal1", 1542.88, 1220.94], ["TopMetal1", 1542.88, 1372.14], ["TopMetal1", 1542.88, 1523.34], ["TopMetal1", 1542.88, 1674.54], ["TopMetal1", 1618.48, 162.54], ["TopMetal1", 1618.48, 313.74], ["TopMetal1", 1618.48, 464.94], ["TopMetal1", 1618.48, 616.14], ["TopMetal1", 1618.48, 767.34], ["TopMetal1", 1618.48, 918.54], ["TopMetal1", 1618.48, 1069.74], ["TopMetal1", 1618.48, 1220.94], ["TopMetal1", 1618.48, 1372.14], ["TopMetal1", 1618.48, 1523.34], ["TopMetal1", 1618.48, 1674.54], ["TopMetal1", 1694.08, 162.54], ["TopMetal1", 1694.08, 313.74], ["TopMetal1", 1694.08, 464.94], ["TopMetal1", 1694.08, 616.14], ["TopMetal1", 1694.08, 767.34], ["TopMetal1", 1694.08, 918.54], ["TopMetal1", 1694.08, 1069.74], ["TopMetal1", 1694.08, 1220.94], ["TopMetal1", 1694.08, 1372.14], ["TopMetal1", 1694.08, 1523.34], ["TopMetal1", 1694.08, 1674.54], ["TopMetal1", 1769.68, 162.54], ["TopMetal1", 1769.68, 313.74], ["TopMetal1", 1769.68, 464.94], ["TopMetal1", 1769.68, 616.14], ["TopMetal1", 1769.68, 767.34], ["TopMetal1", 1769.68, 918.54], ["TopMetal1", 1769.68, 1069.74], ["TopMetal1", 1769.68, 1220.94], ["TopMetal1", 1769.68, 1372.14], ["TopMetal1", 1769.68, 1523.34], ["TopMetal1", 1769.68, 1674.54], ["TopMetal1", 1845.28, 162.54], ["TopMetal1", 1845.28, 313.74], ["TopMetal1", 1845.28, 464.94], ["TopMetal1", 1845.28, 616.14], ["TopMetal1", 1845.28, 767.34], ["TopMetal1", 1845.28, 918.54], ["TopMetal1", 1845.28, 1069.74], ["TopMetal1", 1845.28, 1220.94], ["TopMetal1", 1845.28, 1372.14], ["TopMetal1", 1845.28, 1523.34], ["TopMetal1", 1845.28, 1674.54], ["TopMetal1", 1920.88, 162.54], ["TopMetal1", 1920.88, 313.74], ["TopMetal1", 1920.88, 464.94], ["TopMetal1", 1920.88, 616.14], ["TopMetal1", 1920.88, 767.34], ["TopMetal1", 1920.88, 918.54], ["TopMetal1", 1920.88, 1069.74], ["TopMetal1", 1920.88, 1220.94], ["TopMetal1", 1920.88, 1372.14], ["TopMetal1", 1920.88, 1523.34], ["TopMetal1", 1920.88, 1674.54], ["TopMetal1", 1996.48, 162.54], ["TopMetal1", 1996.48, 313.74], ["TopMetal1", 1996.48, 464.94], ["TopMetal1", 1996.48, 616.14], ["TopMetal1", 1996.48, 767.34], ["TopMetal1", 1996.48, 918.54], ["TopMetal1", 1996.48, 1069.74], ["TopMetal1", 1996.48, 1220.94], ["TopMetal1", 1996.48, 1372.14], ["TopMetal1", 1996.48, 1523.34], ["TopMetal1", 1996.48, 1674.54], ["TopMetal1", 2072.08, 162.54], ["TopMetal1", 2072.08, 313.74], ["TopMetal1", 2072.08, 464.94], ["TopMetal1", 2072.08, 616.14], ["TopMetal1", 2072.08, 767.34], ["TopMetal1", 2072.08, 918.54], ["TopMetal1", 2072.08, 1069.74], ["TopMetal1", 2072.08, 1220.94], ["TopMetal1", 2072.08, 1372.14], ["TopMetal1", 2072.08, 1523.34], ["TopMetal1", 2072.08, 1674.54], ["TopMetal1", 2147.68, 162.54], ["TopMetal1", 2147.68, 313.74], ["TopMetal1", 2147.68, 464.94], ["TopMetal1", 2147.68, 616.14], ["TopMetal1", 2147.68, 767.34], ["TopMetal1", 2147.68, 918.54], ["TopMetal1", 2147.68, 1069.74], ["TopMetal1", 2147.68, 1220.94], ["TopMetal1", 2147.68, 1372.14], ["TopMetal1", 2147.68, 1523.34], ["TopMetal1", 2147.68, 1674.54], ["TopMetal1", 2223.28, 162.54], ["TopMetal1", 2223.28, 313.74], ["TopMetal1", 2223.28, 464.94], ["TopMetal1", 2223.28, 616.14], ["TopMetal1", 2223.28, 767.34], ["TopMetal1", 2223.28, 918.54], ["TopMetal1", 2223.28, 1069.74], ["TopMetal1", 2223.28, 1220.94], ["TopMetal1", 2223.28, 1372.14], ["TopMetal1", 2223.28, 1523.34], ["TopMetal1", 2223.28, 1674.54], ["TopMetal1", 2298.88, 162.54], ["TopMetal1", 2298.88, 313.74], ["TopMetal1", 2298.88, 464.94], ["TopMetal1", 2298.88, 616.14], ["TopMetal1", 2298.88, 767.34], ["TopMetal1", 2298.88, 918.54], ["TopMetal1", 2298.88, 1069.74], ["TopMetal1", 2298.88, 1220.94], ["TopMetal1", 2298.88, 1372.14], ["TopMetal1", 2298.88, 1523.34], ["TopMetal1", 2298.88, 1674.54], ["TopMetal1", 2374.48, 162.54], ["TopMetal1", 2374.48, 313.74], ["TopMetal1", 2374.48, 464.94], ["TopMetal1", 2374.48, 616.14], ["TopMetal1", 2374.48, 767.34], ["TopMetal1", 2374.48, 918.54], ["TopMetal1", 2374.48, 1069.74], ["TopMetal1", 2374.48, 1220.94], ["TopMetal1", 2374.48, 1372.14], ["TopMetal1", 2374.48, 1523.34], ["TopMetal1", 2374.48, 1674.54], ["TopMetal1", 2450.08, 162.54], ["TopMetal1", 2450.08, 313.74], ["TopMetal1", 2450.08, 464.94], ["TopMetal1", 2450.08, 616.14], ["TopMetal1", 2450.08, 767.34], ["TopMetal1", 2450.08, 918.54], ["TopMetal1", 2450.08, 1069.74], ["TopMetal1", 2450.08, 1220.94], ["TopMetal1", 2450.08, 1372.14], ["TopMetal1", 2450.08, 1523.34], ["TopMetal1", 2450.08, 1674.54], ["TopMetal1", 2525.68, 162.54], ["TopMetal1", 2525.68, 313.74], ["TopMetal1", 2525.68, 464.94], ["TopMetal1", 2525.68, 616.14], ["TopMetal1", 2525.68, 767.34], ["TopMetal1", 2525.68, 918.54], ["TopMetal1", 2525.68, 1069.74], ["TopMetal1", 2525.68, 1220.94], ["TopMetal1", 2525.68, 1372.14], ["TopMetal1", 2525.68, 1523.34], ["TopMetal1", 2525.68, 1674.54]]
