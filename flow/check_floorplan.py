@@ -110,11 +110,17 @@ def main():
     missing = sorted({item["master"] for item in layout["components"] if item["master"] not in sizes})
     fill = [name for name in missing if "fill" in name or "decap" in name]
     check(not [name for name in missing if name not in fill], f"every placed cell has a LEF size {missing or ''}")
-    used = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in layout["components"]
-               if item["master"] in sizes and "fill" not in item["master"] and "decap" not in item["master"])
+    # The spare cells are added to the placed design on purpose and are left
+    # out, so that the check still measures the netlist against its outline.
+    placed = [item for item in layout["components"]
+              if item["master"] in sizes and "fill" not in item["master"] and "decap" not in item["master"]]
+    spare = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in placed
+                if unescape(item["name"]).startswith("spare_"))
+    used = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in placed) - spare
     utilization = used / core_area
     check(abs(utilization - args.utilization) <= args.tolerance,
-          f"utilization {100 * utilization:.1f}% within {100 * args.tolerance:.0f} points of {100 * args.utilization:.0f}%")
+          f"utilization {100 * utilization:.1f}% within {100 * args.tolerance:.0f} points of {100 * args.utilization:.0f}%, "
+          f"spare cells ({spare:.0f} um2, {100 * spare / core_area:.2f}%) left out")
 
     # macros
     macros = [item for item in layout["components"] if item["master"] in macro_names]
