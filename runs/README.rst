@@ -187,6 +187,55 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 0 (sign-off drc)
      - 57.0%
 
+   * - 1.1-1, die of 1.5003:1, 1.0 flow
+     - final, GDS
+     - +0.258 (flow)
+     - 0 (flow)
+     - +0.073 (flow)
+     - 3
+     - 0
+     - not read
+   * - 1.1-2, tree of drive 4 and up, 40 spare clusters, cells moved at clock pieces
+     - final, GDS, whole sign-off
+     - +0.304 (flow), +0.244 (sign-off)
+     - 0 (flow)
+     - +0.059 (flow), +0.064 (sign-off, fast)
+     - 3
+     - 0 (sign-off drc)
+     - 57.3%
+   * - 1.1-3, stronger skew-group and clk_cfg delay cells, scan_out buffers removed
+     - final, GDS, whole sign-off
+     - +0.189 (flow), +0.149 (sign-off)
+     - 0 (flow)
+     - +0.062 (flow), +0.082 (sign-off, fast)
+     - 3
+     - 0 (sign-off drc)
+     - not read
+   * - 1.1-4, 48 spare clusters
+     - final, GDS, whole sign-off
+     - +0.224 (flow), +0.061 (sign-off)
+     - 0 (flow)
+     - +0.071 (flow), +0.052 (sign-off, fast)
+     - 3
+     - 0 (sign-off drc)
+     - not read
+   * - 1.1-5, skew groups evened to 0.15 ns in the ECO, the release 1.1 layout
+     - final, GDS, whole sign-off
+     - +0.261 (flow), +0.119 (sign-off)
+     - 0 (flow)
+     - +0.071 (flow), +0.052 (sign-off, fast)
+     - 3
+     - 0 (sign-off drc)
+     - 57.4%
+   * - release 1.1, routed 1.1-5 rebuilt from commit e2daed0
+     - final, GDS, sign-off with the release bars, reports and views
+     - +0.119 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 3
+     - 0 (sign-off drc)
+     - 57.4%
+
 Routed 24-4 passed every layout and timing check of the sign-off command but for eight data pins over the slew limit (up to 0.672 ns) and 24 clock pins over 150 ps at the typical corner (159 ps); the ECO's slew margin and clock-driver limit of routed 24-6 came from them. Records: runs/lanes24_placement.rst for runs 24-1 to 24-3 and 24-5.
 
 
@@ -230,3 +279,7 @@ Records
      - the hand-off reports and views of the signed-off layout
    * - release_1_0.rst
      - release 1.0: the sign-off with the release bars on a fresh clone
+   * - layout_1_1.rst
+     - the 1.5003:1 die, clock pin access, the tree's cells, spare cells, the cause of the 18 nets the hand-off SPEF missed
+   * - release_1_1.rst
+     - release 1.1: the sign-off with the release bars, the reports and the views on one fresh clone
