@@ -52,17 +52,9 @@ module array_tap_props #(
   localparam int SELECT = size_select(SIZE);
 
   // hold reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  reset_start u_reset_start (.clk, .rst_n, .started);
 
   // limit commands to legal ones
   // The scheduler proof sched_command shows that every command the scheduler offers is legal.

@@ -20,17 +20,9 @@ module report_filled_props #(
 );
 
   // hold reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  reset_start u_reset_start (.clk, .rst_n, .started);
 
   // copy the mutant's prefetch
   // The mutant differs from the RTL only in the reset value of filled. It takes the same beats

@@ -81,17 +81,9 @@ module sched_command_props (
   endfunction
 
   // hold reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  reset_start u_reset_start (.clk, .rst_n, .started);
 
   // note when beat 0 has reached its register
   logic beat0_loaded;

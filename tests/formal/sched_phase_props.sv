@@ -42,17 +42,9 @@ module sched_phase_props (
 );
 
   // hold reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  reset_start u_reset_start (.clk, .rst_n, .started);
 
   // limit bat_done to batches that the array owes
   // The proof batch_done shows this rule on the array, the energy unit and the store.

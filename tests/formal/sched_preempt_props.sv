@@ -14,17 +14,9 @@ module sched_preempt_props (
   localparam logic [15:0] LIMIT = 16'd65535;
 
   // hold reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  reset_start u_reset_start (.clk, .rst_n, .started);
 
   // keep the previous cycle
   logic        past_valid = 1'b0;
