@@ -11,9 +11,10 @@ POPPY_OPTIONS := --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache
 .PHONY: sim sim-xcheck
 
 # Write the design's sources, the kit's SRAM models and the clock-gate model into one list.
-$(POPPY_FILES): design.json
+XCHECK_DESIGN ?= design.json
+$(POPPY_FILES): $(XCHECK_DESIGN)
 	mkdir -p $(POPPY_DIR)
-	python3 -c "import glob, json, os; d = json.load(open('design.json')); \
+	python3 -c "import glob, json, os; d = json.load(open('$(XCHECK_DESIGN)')); \
 		sram = os.path.expandvars('$(SRAM_VERILOG)'); \
 		print('+define+FUNCTIONAL'); \
 		print('\n'.join('-I' + i for i in d['bench']['inc'])); \
