@@ -283,20 +283,24 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/srch_placed.def
 
 # Checks of the final layout
+# The same checks read the changed layout of a metal revision, with its
+# own reports and sign-off.
 FINAL_DEF = $(BUILD_DIR)/final/$(DESIGN_TOP).def
+CHECK_REPORTS = $(BUILD_DIR)/reports
+CHECK_IR = build/signoff/srch/ir
 check-clock-routing: $(BUILD_DIR)/final/srch.gds
 	$(PYTHON) flow/check_clock_routing.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --cell-lef $(SC_LEF) \
-		--report $(BUILD_DIR)/reports/clock_routing.txt
+		--report $(CHECK_REPORTS)/clock_routing.txt
 
 check-clocks: $(BUILD_DIR)/final/srch.gds
 	$(PYTHON) flow/check_clocks.py --def $(FINAL_DEF) $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) \
-		--insertion $(BUILD_DIR)/reports/final_insertion.txt --skew-groups $(BUILD_DIR)/reports/final_skew_groups.txt \
-		--group-limit 0.2 --difference-limit 0.1 --report $(BUILD_DIR)/reports/clocks.txt
+		--insertion $(CHECK_REPORTS)/final_insertion.txt --skew-groups $(CHECK_REPORTS)/final_skew_groups.txt \
+		--group-limit 0.2 --difference-limit 0.1 --report $(CHECK_REPORTS)/clocks.txt
 
 # Current density reads the grid currents of the last sign-off run.
 check-current-density:
-	$(PYTHON) flow/check_current_density.py --tech-lef $(TECH_LEF) --def $(FINAL_DEF) --ir-dir build/signoff/srch/ir \
-		--report $(BUILD_DIR)/reports/current_density.txt
+	$(PYTHON) flow/check_current_density.py --tech-lef $(TECH_LEF) --def $(FINAL_DEF) --ir-dir $(CHECK_IR) \
+		--report $(CHECK_REPORTS)/current_density.txt
 
 power-sources: $(BUILD_DIR)/final/srch.gds
 	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 151.2 --offset VDD=86.94 --offset VSS=162.54 \
@@ -310,11 +314,15 @@ power-sources: $(BUILD_DIR)/final/srch.gds
 # compares with this layout.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?= --record
+# Metal revision 1 follows on the same run: the change is made on this
+# layout, signed off with its own configuration and checked alike.
 signoff: $(BUILD_DIR)/final/srch.gds power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-clock-routing check-clocks check-current-density || status=1; \
 	$(MAKE) sim-scan sim-xcheck || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-checks eco-compare || status=1; \
 	exit $$status
 
 # Checks seen failing on bad inputs
@@ -389,7 +397,8 @@ prove-survivors:
 .PHONY: prove-survivors
 
 # Continuous integration
-# The bench, its mutants and coverage, the flow through global placement
+# The bench, its mutants and coverage, the patched copy's bench for metal
+# revision 1, the flow through global placement
 # with its equivalence proof and floorplan check, the early sign-off on the
 # placed design, the proofs of the surviving mutants, the long bench run
 # and its mutant, the scan-shift and
@@ -398,6 +407,9 @@ CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 ci:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-eco-ci
+	$(MAKE) test-eco-bench
 	$(MAKE) prove-survivors bench-long test-bench-long
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
@@ -406,3 +418,5 @@ ci:
 
 .PHONY: picture-place picture-final ci
 include flow/handoff.mk
+include eco/copy.mk
+include flow/metal_eco.mk
