@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
 
 Plan review
 -----------
@@ -267,3 +267,23 @@ Review of the 24-lane change
      - met
 
 The bench runs in this table were first made on the 24-lane RTL with the testbench that make bench builds, when the runs for L6 and L9 stood outside the set, because the reference model drew up to 1,000 cycles of code setup before every SCR batch and applied the period gate without its cap. The model now follows the interface description in both, and the wide run carries those cases in the set. All twelve runs that the bench target runs pass, with step1_cycles 54,784 and preempt_cycles of 15 (gap), 6 (errors), 33 (wrap), 6 (timers) and 13 (wide).
+
+Metal revision 1
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - A write to a read-only register (ID, CONFIG, STATUS, DROPPED, SAMPLES, PASS_CYCLES or PREEMPT_CYCLES) completes with OKAY and changes nothing, so software cannot tell from the response that the write had no effect. Once parts with another write policy exist, software also cannot tell them from the 1.1 parts, because no register gives the revision.
+     - medium
+     - Metal revision 1, a metal-only ECO on the spare cells of the 1.1 layout. A write to a read-only register still has no effect but completes with SLVERR at every time, also in the cycles around either reset's edges. CONFIG[19:16] holds the metal revision, 0 on the 1.1 layout and 1 after the ECO. Reads, writes to CTRL and TABLE, addresses outside the map and accesses during a core reset are unchanged.
+     - bench on the patched copy (axi, reset_core, reset_cfg, reset_both), and equivalence of the ECO layout to the patched RTL synthesized again
+     - not yet run

@@ -174,6 +174,15 @@ Spare cells
 
 The block carries 48 clusters of spare cells for a functional fix in the metal layers alone. Each cluster holds three inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a drive-4 buffer and a reset flop, with every data input tied low. The clusters are spread over the standard-cell area, and sixteen of them stand around the scheduler, the report unit and the configuration unit. The spare flops are clocked by clk_core and lie outside the scan chains. The specification gives the mix and places (Cell searcher specification, Spare cells), and the flow's spare_cells.txt report lists each cluster's position. A fix changes only the block's own wiring, so the abstract LEF and the pins stay the same, but the timing views, SPEF and netlist are written again.
 
+Metal revisions
+---------------
+
+Two revisions of the block are supported. Revision 0 is release 1.1. Revision 1 is release 1.2, a metal-only change of the 1.1 layout on its spare cells, with the same outline and pins. The change is in the configuration unit alone. A write to a read-only register has no effect on either revision, but it completes with SLVERR on revision 1 and, outside a core reset, with OKAY on revision 0, so on revision 1 software can see from the response that such a write did nothing.
+
+Software tells the parts apart by CONFIG[19:16], which reads 0 on revision 0 and 1 on revision 1. Take the field from a read that completes with OKAY, because a read during a core reset returns 0 with SLVERR. The interface description gives the field and the write policy of each revision (Interface, Metal revisions).
+
+The hand-off views of release 1.2 are those of the changed layout: GDS, LEF, Liberty, netlist, SPEF and SDC, written by the same make targets as for release 1.1. Take every view from the one revision that the chip carries.
+
 Routing keep-outs and fill
 --------------------------
 

@@ -1,7 +1,7 @@
 Interface
 =========
 
-The searcher takes a stream of baseband samples, search jobs from the modem's controller and configuration over AXI4-Lite, and returns one report for every job it accepts or rejects. This page gives everything that you can see at the ports and in the registers. Where two requests can meet on one address or resource, the outcome is given, or the order is stated to be free.
+The searcher takes a stream of baseband samples, search jobs from the modem's controller and configuration over AXI4-Lite, and returns one report for every job it accepts or rejects. This page gives everything that you can see at the ports and in the registers. Where two requests can meet on one address or resource, the outcome is given, or the order is stated to be free. The page holds for both metal revisions of the block, and Metal revisions gives the difference between them.
 
 Numbers are decimal unless written as hexadecimal (0x). Bit fields are written ``[msb:lsb]``. A chip bit of 0 stands for +1 and a chip bit of 1 for -1.
 
@@ -133,8 +133,9 @@ A reset of one domain alone leaves the other running:
 
 * During a core reset the configuration side learns of it through a synchronizer. Every register or code-table access that is accepted while that copy shows the core in reset completes with SLVERR (read data 0) and has no effect. An access accepted in the four clk_cfg cycles after rst_core_n rises may still see the core in reset and complete with SLVERR. An access that was in progress when the core reset started completes with SLVERR. A write among them that the core had received in full may have been performed, and a word then holds either its old or its new value, never a mixture.
 * During a configuration reset the core keeps running its jobs. A write that the core received in full before the reset is performed. Its response is lost. No core register and no code-table word changes except by a write that the core received in full.
+* The configuration side's copy of the core reset is cleared by a configuration reset as well, and fills again only after the release. A register or code-table access accepted in the five clk_cfg cycles after rst_cfg_n rises may therefore see the core in reset and complete with SLVERR (read data 0), with no effect, although the core was never reset.
 
-After a reset ends, the first transfer that a port accepts is handled normally. A job_valid or AXI valid held from the first cycle after the release is accepted once the synchronized reset has ended.
+After a reset ends, the first transfer that a port accepts is handled normally, apart from these SLVERR windows after rst_core_n or rst_cfg_n rises. A job_valid or AXI valid held from the first cycle after the release is accepted once the synchronized reset has ended.
 
 Samples and timer
 -----------------
@@ -506,7 +507,7 @@ Reports enter the queue in the order in which their jobs end or their descriptor
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. All of them are in the core domain. Reads of reserved bits return 0, writes to read-only registers are ignored and complete with OKAY. An access to an address not listed completes with SLVERR.
+Registers are 32 bits wide at word addresses. Address bits [1:0] are not decoded, so any byte address within a word reaches that word. All of them are in the core domain. Reads of reserved bits return 0. A write to a register marked RO has no effect, and its response depends on the metal revision (see Metal revisions). An access to an address not listed completes with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +525,8 @@ Registers are 32 bits wide at word addresses. All of them are in the core domain
    * - 0x004
      - CONFIG
      - RO
-     - 0x00002418
-     - [7:0] lane count (24), [11:8] normal queue depth 4, [15:12] gap queue depth 2
+     - 0x00002418 on revision 0, 0x00012418 on revision 1
+     - [7:0] lane count (24), [11:8] normal queue depth 4, [15:12] gap queue depth 2, [19:16] metal revision
    * - 0x008
      - CTRL
      - RW
@@ -565,6 +566,31 @@ Registers are 32 bits wide at word addresses. All of them are in the core domain
 cfg_irq is high while CTRL.IRQ_EN is 1 and the measurement queue holds at least one report. It follows the core's state by up to four clk_cfg cycles.
 
 The slave handles one access at a time. A write needs both the address and the data beat. When a read and a write are both presented, the write goes first.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+Revision 1 is a metal-only change of the revision 0 layout, made on its spare cells. The two revisions differ only in CONFIG[19:16], which tells them apart, and in the response to a write to an RO register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - CONFIG[19:16]
+     - Write to an RO register
+   * - 0
+     - 1.1
+     - 0
+     - no effect, OKAY
+   * - 1
+     - 1.2
+     - 1
+     - no effect, SLVERR
+
+On revision 1 every response that the slave gives to a write to an RO register is SLVERR. This holds whatever the write's data and byte strobes, with no strobe set as well, and in the cycles around the edges of either reset. On revision 0 such a write completes with OKAY, except that around either reset it completes as every register access does, with SLVERR in the windows that Clocks and resets gives. On both revisions a configuration reset that starts before the response has been taken cancels the response, as for any access. Reads, writes to CTRL and TABLE, addresses not listed and accesses during a core reset behave the same on both revisions.
+
+Take the revision from a CONFIG read that completes with OKAY. A read refused around a reset returns 0 with SLVERR, and that data would read as revision 0. Values 2 to 15 of the field are not assigned.
 
 Code table
 ~~~~~~~~~~
@@ -613,6 +639,12 @@ Where requests meet
      - the starting job ends with OVERLAP
    * - register or TABLE access while the core is in reset
      - SLVERR, no effect
+   * - write to an RO register on revision 0
+     - no effect, OKAY. Around either reset the response follows Clocks and resets: SLVERR while the configuration side sees the core in reset or when the core reset starts during the write, and either response in the windows after rst_core_n or rst_cfg_n rises
+   * - write to an RO register on revision 1
+     - no effect, SLVERR in every cycle, including the cycles around the edges of either reset
+   * - write to an RO register when a configuration reset starts during it
+     - no effect on either revision, and the response is lost
    * - AXI read and write presented together
      - write first
    * - job_valid or smp_valid while the core is in reset
