@@ -286,4 +286,36 @@ Metal revision 1
      - medium
      - Metal revision 1, a metal-only ECO on the spare cells of the 1.1 layout. A write to a read-only register still has no effect but completes with SLVERR at every time, also in the cycles around either reset's edges. CONFIG[19:16] holds the metal revision, 0 on the 1.1 layout and 1 after the ECO. Reads, writes to CTRL and TABLE, addresses outside the map and accesses during a core reset are unchanged.
      - bench on the patched copy (axi, reset_core, reset_cfg, reset_both), and equivalence of the ECO layout to the patched RTL synthesized again
-     - not yet run
+     - met (patched bench, sign-off srch_eco1 equiv)
+   * - M2
+     - rst_cfg_n alone is asserted and released. An access presented within about six clk_core cycles of the release gets SLVERR (read data 0) and has no effect, on both revisions, because the configuration reset also clears the slave's copy of the core reset. The interface said that the first transfer after a reset is handled normally.
+     - medium
+     - The interface now gives this window beside the one after a core reset, and the revision 0 write policy refers to both. The RTL is unchanged.
+     - reset_cfg, whose read-only writes after the release expect SLVERR; its other accesses there accept either response
+     - documented
+   * - M3
+     - In reset_cfg every read-only write of the new sweep was issued after the last configuration reset, and the write meant for the first cycle after each reset reached the slave 79 to 101 cycles late, so neither met a reset edge.
+     - medium
+     - Such a write now carries its due cycle, goes out in that clk_cfg cycle, and the bench fails if it cannot. The first-cycle writes are presented one cycle after the release in reset_core, reset_cfg and reset_both.
+     - reset_core, reset_cfg, reset_both
+     - met
+   * - M4
+     - In reset_both the new SLVERR term decides no response near the reset edges, because those writes are abandoned or refused locally.
+     - low
+     - None. reset_core covers the term at the core reset's edges, and the limit is listed in eco/README.rst.
+     - reset_core
+     - listed
+   * - M5
+     - The model's write response ignored its METAL_REVISION constant, so at revision 0 it gave revision 1's responses.
+     - low
+     - The response follows the constant. With it at 0, the regenerated cases equal the committed 1.1 cases apart from the new checks' records.
+     - make eco-src with the patched model
+     - met
+   * - M6
+     - Address bits [1:0] are not decoded, so a write to 0x006 reaches CONFIG and one to 0x00A reaches CTRL, which the interface did not say.
+     - low
+     - The interface now says so. The RTL is unchanged.
+     - none
+     - documented
+
+Rows M2 to M6 come from a reading of the patch against the interface description by a reader who did not write either. The reading found no fault in the RTL change. It ran beside the layout work rather than before it, and the layout implements only the RTL part of the patch, which the later fixes did not touch.

@@ -4,9 +4,9 @@
 # reg:NAME is the output of register NAME, old:NAME the net that drives its
 # D pin in the start layout, and any other word a gate of this list.
 # Each gate is {name kind {pin signal ...}}, and each fix is {register pin
-# gate}. The gates follow the RTL of the patch term for term, so that
-# equivalence with the resynthesized RTL needs no reasoning beyond the
-# registers' next states.
+# gate}. The gates follow the RTL of the patch term for term, and
+# equivalence with the resynthesized RTL compares the registers' next
+# states.
 
 # Refuse writes to read-only registers
 # cfg_bresp[1] takes rst_cfg in place of its old next state when the slave

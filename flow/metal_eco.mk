@@ -25,7 +25,7 @@ ECO_SETTINGS = $(LAYOUT_SETTINGS) FLOW_OUT=$(ECO_LAYOUT) ECO_GATES=$(ECO_GATES) 
 	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
 
 .PHONY: eco-synth eco-layout eco-final eco-signoff eco-checks eco-compare eco-drc-extra eco-reports eco-views eco-check-views \
-	eco-picture test-metal-eco
+	eco-picture eco-picture-change test-metal-eco
 
 # Synthesis of the patched copy
 # The same script and settings as release 1.1, in a folder of its own, give
@@ -135,3 +135,9 @@ eco-compare:
 	$(PYTHON) flow/compare_slacks.py --before build/signoff/srch --after $(ECO_SIGNOFF) \
 		$(addprefix --view ,$(ECO_VIEWS)) --out $(ECO_LAYOUT)/reports/slack_compare.txt > /dev/null
 	@grep -A3 "^setup\|^hold\|moved by" $(ECO_LAYOUT)/reports/slack_compare.txt | grep -v "^--"
+
+# The changed area, with the spares used outlined
+eco-picture-change: $(ECO_FINAL)/srch.gds
+	awk 'NR > 1 {print $$3}' $(ECO_LAYOUT)/reports/metal_eco_spares.txt > $(ECO_LAYOUT)/reports/spares_used.txt
+	$(PYTHON) flow/picture.py --def $(ECO_FINAL)/$(DESIGN_TOP).def $(PICTURE_LEFS) --window 1530 0 1910 250 \
+		--mark $(ECO_LAYOUT)/reports/spares_used.txt --out $(ECO_LAYOUT)/reports/change.png --width 760

@@ -30,6 +30,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change makes 16 gate outputs and taps 15 register outputs and 4 D
+# nets, and each used spare input leaves one of at most 16 tie nets: 51
+# nets, and some room for a neighbour that the router moves.
 [[goal]]
 figure = "nets_rerouted"
 max = 60
