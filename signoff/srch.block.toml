@@ -1,7 +1,5 @@
 # Cell searcher, block settings shared by every layout
 
-patience = 3
-
 # Clock domains
 # clk_cfg is divided from clk_core by the chip and keeps its edges within
 # 100 ps of clk_core's, so transfers between them are timed as one clk_core

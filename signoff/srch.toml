@@ -1,5 +1,6 @@
 include = ["signoff/srch.limits.toml", "signoff/srch.power.toml", "signoff/srch.block.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth/srch.v"

@@ -1,5 +1,8 @@
 include = ["signoff/srch.limits.toml", "signoff/srch.power.toml", "signoff/srch.block.toml"]
 design = "build/eco/src/design.json"
+# The kit's extra DRC rules run on one core for about an hour here, so
+# every tool gets four times the time of release 1.1.
+patience = 12
 
 # Metal revision 1
 # The patched RTL is synthesized again, so that equivalence proves the
@@ -38,5 +41,6 @@ figure = "nets_rerouted"
 max = 60
 
 # DRC decks
+# The kit's extra rules run on this layout, the main rules as for 1.1.
 [decks]
-extra_rules = false
+extra_rules = true
