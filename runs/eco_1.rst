@@ -185,8 +185,17 @@ All 234 checks that moved by more than 5 ps in func mode (153 setup and 51 hold 
 
 The paths through ack_toggle (89 setup checks) were grouped by the script's stage list and not read one by one. Crosstalk delay, the typical corner, setup at the fast corner and shift mode were not traced, though the comparison lists their moves too. For wires two tracks apart the extraction writes no coupling entry and adds the capacitance to ground, so the column of new wires beside a net rests on the DEF's geometry.
 
+The kit's extra DRC rules
+-------------------------
+
+The extra rules had never run on any layout of the block. They ran once on this changed layout, as a drc-only sign-off run with its own folder, from a copy of the configuration with ``extra_rules = true`` and a patience of 12, beside the other work. The check took 2,107 s (35 minutes). Its largest deck ran on one core for 1,818 s, and the other parts took 4 to 5 minutes each::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 2107 s
+
+Every part reported 0 errors, so nothing had to be fixed. The time allows a release run, so signoff/srch_eco1.toml now runs the extra rules, with a patience of 12. The density rules are still not checked, because the design has no fill.
+
 What stayed open
 ----------------
 
-* The kit's extra DRC rules: see the run below.
 * The bench judges cfg_bresp only while cfg_bvalid is high. A fault that set the new term on reads too would change cfg_bresp only while cfg_bvalid is low (eco/README.rst, Limits). Equivalence with the patched RTL covers the layout's wiring.
