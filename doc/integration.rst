@@ -181,7 +181,7 @@ Two revisions of the block are supported. Revision 0 is release 1.1. Revision 1 
 
 Software tells the parts apart by CONFIG[19:16], which reads 0 on revision 0 and 1 on revision 1. Take the field from a read that completes with OKAY, because a read during a core reset returns 0 with SLVERR. The interface description gives the field and the write policy of each revision (Interface, Metal revisions).
 
-The hand-off views of release 1.2 are those of the changed layout: GDS, LEF, Liberty, netlist, SPEF and SDC, written by the same make targets as for release 1.1. Take every view from the one revision that the chip carries.
+The hand-off views of release 1.2 are those of the changed layout: GDS, LEF, Liberty, netlist, SPEF and SDC, which ``make eco-views`` writes to build/eco/views with the same scripts as ``make views`` for release 1.1 (``make eco-reports`` likewise for the reports). The abstract LEF is the same for both revisions, while the GDS, netlist, SPEF and timing views differ. Take every view from the one revision that the chip carries.
 
 Routing keep-outs and fill
 --------------------------

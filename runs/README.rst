@@ -243,6 +243,14 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 3 (the 1.1 layout's; no global route of its own)
      - 0 (sign-off drc)
      - 57.4%
+   * - release 1.2, both layouts rebuilt from commit b93a71e
+     - 1.1 layout and metal-only ECO, GDS, both sign-offs with the release bars, reports and views of the changed layout
+     - +0.119 (sign-off, both)
+     - 0
+     - +0.052 (sign-off, fast, both)
+     - 3
+     - 0 (sign-off drc, both)
+     - 57.4%
 
 Routed 24-4 passed every layout and timing check of the sign-off command but for eight data pins over the slew limit (up to 0.672 ns) and 24 clock pins over 150 ps at the typical corner (159 ps); the ECO's slew margin and clock-driver limit of routed 24-6 came from them. Records: runs/lanes24_placement.rst for runs 24-1 to 24-3 and 24-5.
 
@@ -291,5 +299,7 @@ Records
      - the 1.5003:1 die, clock pin access, the tree's cells, spare cells, the cause of the 18 nets the hand-off SPEF missed
    * - release_1_1.rst
      - release 1.1: the sign-off with the release bars, the reports and the views on one fresh clone
+   * - release_1_2.rst
+     - release 1.2: both sign-offs with the release bars, the reports and the views of the changed layout on one fresh clone
    * - eco_1.rst
      - metal revision 1 on spares found by query, Metal4 and up held, the reset taken from neighbours' next states, slacks before and after
