@@ -13,9 +13,6 @@ import srch_model as m  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-OKAY = 0
-SLVERR = 2
-
 # read check modes of the testbench
 READ_VALUE = 0
 READ_SHADOW = 1
@@ -26,7 +23,6 @@ READ_PRINT = 5
 READ_RANGE = 6
 
 SAMPLE_MEMORY = 1 << 19
-CONFIG_VALUE = m.LANES | (m.NORMAL_DEPTH << 8) | (m.GAP_DEPTH << 12)
 
 WCDMA_INTERVAL = 15
 TDSCDMA_INTERVAL = 45
@@ -197,13 +193,20 @@ class Case:
     def send(self, job_id, kind, **fields):
         self.job(m.descriptor_beats(job_id, kind, **fields))
 
-    def write(self, addr, data, strobe=0xF, resp=OKAY, any_resp=False, aw_delay=0, w_delay=0, pair=False,
-              limit=0):
+    def write(self, addr, data, strobe=0xF, any_resp=False, aw_delay=0, w_delay=0, pair=False, limit=0, due=0):
+        """AXI write, with the response the model gives while the core runs.
+
+        any_resp lets a reset edge turn an OKAY into SLVERR. An SLVERR from the model holds at every
+        time, and the testbench requires it regardless. A write with a due cycle goes ahead of the
+        queue and must be presented in the first clk_cfg cycle from then on with the configuration
+        reset released."""
+        resp = m.response(addr, write=True)
         arg2 = (resp | (int(any_resp) << 2) | (aw_delay << 4) | (w_delay << 8) | (int(pair) << 12)
-                | (limit << 24))
+                | (limit << 24) | (due << 32))
         self.ctrl(m.EV_AXI_WRITE, 0, addr=addr, arg=(data & 0xFFFFFFFF) | (strobe << 32), arg2=arg2)
 
-    def read(self, addr, expect=0, mask=0xFFFFFFFF, mode=READ_VALUE, resp=OKAY, any_resp=False):
+    def read(self, addr, expect=0, mask=0xFFFFFFFF, mode=READ_VALUE, any_resp=False):
+        resp = m.response(addr, write=False)
         arg2 = resp | (int(any_resp) << 2) | (mode << 16)
         self.ctrl(m.EV_AXI_READ, 0, addr=addr, arg=(expect & 0xFFFFFFFF) | (mask << 32), arg2=arg2)
 
@@ -454,7 +457,7 @@ def bring_up(case, table=None, release=24):
     case.events.append(m.Event("time", m.EV_RESET_CFG, release, addr=1))
     case.at(release + 8)
     case.read(m.REG_ID, m.ID_VALUE)
-    case.read(m.REG_CONFIG, CONFIG_VALUE)
+    case.read(m.REG_CONFIG, m.CONFIG_VALUE)
     case.read(m.REG_STATUS, 0x24)
     if table is not None:
         case.load_table(table)
@@ -1020,19 +1023,23 @@ def run_axi():
     case.note(1)
 
     # reset values
-    registers = [(m.REG_ID, m.ID_VALUE), (m.REG_CONFIG, CONFIG_VALUE), (m.REG_CTRL, 0), (m.REG_STATUS, 0x24),
+    registers = [(m.REG_ID, m.ID_VALUE), (m.REG_CONFIG, m.CONFIG_VALUE), (m.REG_CTRL, 0), (m.REG_STATUS, 0x24),
                  (m.REG_DROPPED, 0), (m.REG_PASS_CYCLES, 0), (m.REG_PREEMPT_CYCLES, 0)]
     for addr, value in registers:
         case.read(addr, value)
     case.read(m.REG_SAMPLES, mode=READ_SAMPLES)
 
-    # read-only registers ignore writes
+    # writes to read-only registers are refused and change nothing
     for addr, value in registers:
         if addr != m.REG_CTRL:
             case.write(addr, 0xFFFF_FFFF)
             case.read(addr, value)
     case.write(m.REG_SAMPLES, 0)
     case.read(m.REG_SAMPLES, mode=READ_SAMPLES)
+    for addr, strobe in ((m.REG_CONFIG, 0x0), (m.REG_STATUS, 0x1), (m.REG_PREEMPT_CYCLES, 0xC)):
+        case.write(addr, 0x0001_0001, strobe=strobe)
+        case.read(addr, dict(registers)[addr])
+    case.read(m.REG_CTRL, 0)
 
     # CTRL keeps bit 0 only, with byte strobes
     case.note(2)
@@ -1057,8 +1064,8 @@ def run_axi():
     # addresses outside the map
     case.note(4)
     for addr in (0x020, 0x024, 0x100, 0x3FC, 0x800, 0xA00, 0xFFC):
-        case.write(addr, 0x5A5A_5A5A, resp=SLVERR)
-        case.read(addr, 0, resp=SLVERR)
+        case.write(addr, 0x5A5A_5A5A)
+        case.read(addr, 0)
     for addr, value in registers:
         case.read(addr, value)
 
@@ -1113,6 +1120,34 @@ def sweep_write_reset(case, start, kind, words, length, gap=240):
     return start + len(words) * gap
 
 
+def sweep_read_only_reset(case, start, kind, length, gap=240):
+    """One read-only write per step, issued a number of cycles after the reset falls.
+
+    A core reset is swept from 8 cycles before it falls to 7 after it rises. A write that meets a
+    configuration reset waits for its release, so that sweep spends only two steps inside the reset,
+    and runs from 12 cycles before it falls to 17 after it rises."""
+    values = {m.REG_ID: m.ID_VALUE, m.REG_CONFIG: m.CONFIG_VALUE, m.REG_STATUS: 0x24, m.REG_DROPPED: 0}
+    if kind == "core":
+        leads = list(range(-8, length + 8))
+    else:
+        leads = list(range(-12, 0)) + [0, length // 2] + list(range(length, length + 18))
+    for k, lead in enumerate(leads):
+        issue = start + k * gap
+        addr = m.READ_ONLY[k % len(m.READ_ONLY)]
+        fall = issue - lead
+        if kind in ("core", "both"):
+            case.reset_core(fall, length)
+        if kind in ("cfg", "both"):
+            case.reset_cfg(fall, 16)
+        case.at(issue)
+        case.write(addr, 0xFFFF_FFFF if k % 2 else 0, any_resp=True, due=issue)
+        case.at(fall + length + 40)
+        case.read(m.REG_CTRL, mode=READ_SHADOW)
+        if addr in values:
+            case.read(addr, values[addr], mask=0x01FF_033F if addr == m.REG_STATUS else 0xFFFF_FFFF)
+    return start + len(leads) * gap
+
+
 def read_back_table(case):
     for n in range(256):
         case.read(m.REG_TABLE + 4 * n, mode=READ_SHADOW)
@@ -1155,7 +1190,9 @@ def run_reset(kind):
         case.read(m.REG_CTRL, mode=READ_SHADOW, any_resp=True)
     case.read(m.REG_SAMPLES, mode=READ_SAMPLES, any_resp=True)
 
-    # the reset in the middle of it, then a descriptor and an access in the first cycle after it
+    # the reset in the middle of it, then a descriptor and a read-only write in the first cycle after it
+    # The write is queued eight cycles ahead and holds back the other accesses, so the slave is
+    # free when the reset ends.
     release = reset_at + (core_length if kind != "cfg" else 16)
     if kind in ("core", "both"):
         case.reset_core(reset_at, core_length)
@@ -1163,6 +1200,8 @@ def run_reset(kind):
         case.reset_cfg(reset_at, 16)
     case.mark(reset_at, 1)
     case.rpt_ready(release + 40, 2, prob=160)
+    case.at(release - 8)
+    case.write(m.REG_CONFIG, 0xFFFF_FFFF, any_resp=True, due=release)
     case.at(release)
     case.note(2)
     if kind != "cfg":
@@ -1191,9 +1230,18 @@ def run_reset(kind):
     case.note(4)
     words = list(range(200, 224))
     done = sweep_write_reset(case, sweep, kind, words, core_length)
-    case.at(done + 200)
+
+    # the reset swept over the cycles of a read-only write
+    # The configuration run waits for job 1 until about cycle 152,000, so its sweep starts later.
+    if kind == "cfg":
+        done = 160_000
+    case.at(done)
     case.note(5)
+    done = sweep_read_only_reset(case, done, kind, core_length)
+    case.at(done + 200)
+    case.note(6)
     read_back_table(case)
+    case.read(m.REG_CONFIG, m.CONFIG_VALUE)
     case.read(m.REG_ID, m.ID_VALUE)
     case.end(2000)
     return case

@@ -28,6 +28,8 @@ GAP_DEPTH = 2
 ENERGY_MAX = 65_535
 HYPOTHESIS_MAX = (1 << 24) - 1
 ID_VALUE = 0x53524348
+METAL_REVISION = 1
+CONFIG_VALUE = LANES | (NORMAL_DEPTH << 8) | (GAP_DEPTH << 12) | (METAL_REVISION << 16)
 
 PSC, SSC, SCR, SYNCDL, MIDAMBLE = range(5)
 DONE, OVERRUN, OVERLAP, QUEUE_FULL, BAD, MISSED, DROPPED = range(7)
@@ -70,10 +72,32 @@ REG_SAMPLES = 0x014
 REG_PASS_CYCLES = 0x018
 REG_PREEMPT_CYCLES = 0x01C
 REG_TABLE = 0x400
+READ_ONLY = (REG_ID, REG_CONFIG, REG_STATUS, REG_DROPPED, REG_SAMPLES, REG_PASS_CYCLES, REG_PREEMPT_CYCLES)
+
+OKAY = 0
+SLVERR = 2
 
 
 def bits(value, msb, lsb):
     return (value >> lsb) & ((1 << (msb - lsb + 1)) - 1)
+
+
+# registers
+
+def mapped(addr):
+    addr &= 0xFFF
+    return addr < 0x020 or REG_TABLE <= addr < 0x800
+
+
+def response(addr, write):
+    """AXI4-Lite response to an access while the core runs.
+
+    A core reset can only turn OKAY into SLVERR, so an SLVERR here holds at every time."""
+    if not mapped(addr):
+        return SLVERR
+    if write and (addr & 0xFFC) in READ_ONLY and METAL_REVISION >= 1:
+        return SLVERR
+    return OKAY
 
 
 # codes
@@ -643,6 +667,9 @@ class Sim:
                 self.job_fifo.append((ev.arg, bool(ev.flags & FLAG_LAST)))
                 self.kick_job_port()
             elif ev.kind in (EV_AXI_WRITE, EV_AXI_READ):
+                due = ev.arg2 >> 32
+                if due and self.now > due:
+                    self.note("write 0x%03x due at %d issued late" % (ev.addr, due))
                 self.axi_access(ev)
             elif ev.kind == EV_AXI_SYNC:
                 if self.axi_free > self.now:

@@ -79,6 +79,7 @@ module srch_cfg
   logic        irq_enable;
   logic        irq_core;
   logic        accept;
+  logic        ro_write;
   logic [31:0] register_value;
 
   // see the core reset from the configuration side
@@ -99,6 +100,10 @@ module srch_cfg
   // A new access waits until the core has finished the previous one, which can outlive a
   // configuration reset.
   assign core_idle = (ack_toggle == req_toggle) && !core_busy;
+
+  // refuse writes to read-only registers
+  // A request that reaches WAIT is mapped, so req_word[8] low means a register word.
+  assign ro_write = req_write && !req_word[8] && (req_word[2:0] != 3'd2);
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
@@ -160,7 +165,7 @@ module srch_cfg
             state <= RESPOND;
             req_live <= 1'b0;
             cfg_bvalid <= req_write;
-            cfg_bresp <= rsp_error ? RESP_SLVERR : RESP_OKAY;
+            cfg_bresp <= (rsp_error || ro_write) ? RESP_SLVERR : RESP_OKAY;
             cfg_rvalid <= !req_write;
             cfg_rresp <= rsp_error ? RESP_SLVERR : RESP_OKAY;
             cfg_rdata <= rsp_rdata;
@@ -240,7 +245,7 @@ module srch_cfg
   always_comb begin
     case (acc_addr[2:0])
       3'd0: register_value = ID_VALUE;
-      3'd1: register_value = {16'b0, 4'(GAP_DEPTH), 4'(NORMAL_DEPTH), 8'(LANES)};
+      3'd1: register_value = {12'b0, 4'(METAL_REVISION), 4'(GAP_DEPTH), 4'(NORMAL_DEPTH), 8'(LANES)};
       3'd2: register_value = {31'b0, irq_enable};
       3'd3: register_value = {7'b0, q_words, 6'b0, status_saved, status_running, 2'b0,
                               status_gap_free, 1'b0, status_normal_free};

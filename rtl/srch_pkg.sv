@@ -60,5 +60,6 @@ package srch_pkg;
 
   // register map
   localparam logic [31:0] ID_VALUE = 32'h5352_4348;
+  localparam int METAL_REVISION = 1;
 
 endpackage

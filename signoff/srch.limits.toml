@@ -101,3 +101,12 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.4995
 max = 1.5005
+
+# Standard-cell power in the sustained workload at the typical corner,
+# SRAMs left out. The registers' clock pins took 28.3 of the 41.5 mW of
+# release 1.2, most of them on registers that held their value, and the
+# clock tree 11.7 mW.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28

@@ -128,6 +128,7 @@ module srch_tb;
 
   // case files
   string test_name;
+  string case_root;
   string case_dir;
   real period_ns = 8.68;
   logic [191:0] time_mem [0:TIME_MAX-1];
@@ -174,7 +175,9 @@ module srch_tb;
       $display("BENCH FAIL no +test=NAME given");
       $finish;
     end
-    case_dir = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    case_dir = {case_root, "/", test_name, "/"};
     for (n = 0; n < TIME_MAX; n++) time_mem[n] = '0;
     for (n = 0; n < CTRL_MAX; n++) ctrl_mem[n] = '0;
     for (n = 0; n < EXPECT_WORDS; n++) expect_mem[n] = '0;
@@ -215,7 +218,7 @@ module srch_tb;
       expect_count++;
     end
     $display("[0] case %s: %0d expected reports, watchdog at %0d cycles, clk_core %.3f ns",
-             test_name, expect_count, watchdog_cycles, period_ns);
+             case_dir, expect_count, watchdog_cycles, period_ns);
   end
 
   // timeline
@@ -462,6 +465,17 @@ module srch_tb;
   int wr_class;
   int wr_latency;
   int wr_fall_seen;
+  bit wr_due = 0;
+  int wr_shown_at;
+  int wr_taken_at;
+
+  // write waiting for its due cycle
+  bit due_pending = 0;
+  bit due_missed = 0;
+  int due_cycle;
+  int due_addr;
+  logic [63:0] due_arg;
+  logic [63:0] due_arg2;
 
   // read engine
   bit rd_busy = 0;
@@ -534,7 +548,11 @@ module srch_tb;
   task automatic check_response(string what, int addr, logic [1:0] resp, logic [63:0] arg2, int access_class, int fall_seen);
     logic [1:0] expected;
     expected = arg2[1:0];
-    if (access_class == 2 && is_core_word(addr) || access_class == 2 && addr < 12'h020) begin
+    // A reset edge can only turn OKAY into SLVERR, so an expected SLVERR is required at every time.
+    if (expected == SLVERR) begin
+      if (resp != SLVERR)
+        fail($sformatf("%s 0x%03h: response %0d, expected SLVERR at every time", what, addr, resp));
+    end else if (access_class == 2 && is_core_word(addr) || access_class == 2 && addr < 12'h020) begin
       if (resp != SLVERR)
         fail($sformatf("%s 0x%03h accepted while the core is in reset: response %0d, not SLVERR", what, addr, resp));
     end else if (access_class == 1 || fall_seen || arg2[2]) begin
@@ -547,23 +565,30 @@ module srch_tb;
 
   task automatic axi_dispatch();
     int kind;
-    if (axq_head == axq_tail || wr_busy || rd_busy || !rst_cfg_n)
+    if (!rst_cfg_n)
+      return;
+
+    // A write with a due cycle holds back the queue, and both engines must be idle when it falls due.
+    if (due_pending) begin
+      if (cycle < due_cycle)
+        return;
+      if (wr_busy || rd_busy) begin
+        if (!due_missed)
+          fail($sformatf("write 0x%03h due at cycle %0d: an access is still in progress", due_addr, due_cycle));
+        due_missed = 1;
+        return;
+      end
+      start_write(due_addr, due_arg, due_arg2);
+      wr_due = 1;
+      due_pending = 0;
+      return;
+    end
+
+    if (axq_head == axq_tail || wr_busy || rd_busy)
       return;
     kind = axq_kind[axq_head % AXI_QUEUE];
     if (kind == EV_AXI_WRITE) begin
-      wr_busy = 1;
-      wr_aw_done = 0;
-      wr_w_done = 0;
-      wr_aw_shown = 0;
-      wr_w_shown = 0;
-      wr_addr = axq_addr[axq_head % AXI_QUEUE];
-      wr_data = axq_arg[axq_head % AXI_QUEUE][31:0];
-      wr_strobe = axq_arg[axq_head % AXI_QUEUE][35:32];
-      wr_arg2 = axq_arg2[axq_head % AXI_QUEUE];
-      wr_aw_wait = int'(wr_arg2[7:4]);
-      wr_w_wait = int'(wr_arg2[11:8]);
-      wr_latency = 0;
-      wr_fall_seen = 0;
+      start_write(axq_addr[axq_head % AXI_QUEUE], axq_arg[axq_head % AXI_QUEUE], axq_arg2[axq_head % AXI_QUEUE]);
       axq_head++;
       if (wr_arg2[12] && axq_head != axq_tail && axq_kind[axq_head % AXI_QUEUE] == EV_AXI_READ)
         start_read();
@@ -571,6 +596,30 @@ module srch_tb;
       start_read();
     end
   endtask
+
+  task automatic start_write(int addr, logic [63:0] arg, logic [63:0] arg2);
+    wr_busy = 1;
+    wr_aw_done = 0;
+    wr_w_done = 0;
+    wr_aw_shown = 0;
+    wr_w_shown = 0;
+    wr_addr = addr;
+    wr_data = arg[31:0];
+    wr_strobe = arg[35:32];
+    wr_arg2 = arg2;
+    wr_aw_wait = int'(wr_arg2[7:4]);
+    wr_w_wait = int'(wr_arg2[11:8]);
+    wr_latency = 0;
+    wr_fall_seen = 0;
+    wr_due = 0;
+    wr_shown_at = -1;
+    wr_taken_at = -1;
+  endtask
+
+  function automatic string due_timing();
+    return $sformatf("due at %0d, presented at %0d, address taken at %0d; rst_core_n fell %0d, rose %0d; rst_cfg_n fell %0d, rose %0d",
+                     int'(wr_arg2[63:32]), wr_shown_at, wr_taken_at, core_fall, core_rise, cfg_fall, cfg_rise);
+  endfunction
 
   task automatic start_read();
     rd_busy = 1;
@@ -657,7 +706,8 @@ module srch_tb;
     // address and data were both presented may still be performed by the core.
     if (!rst_cfg_n) begin
       if (wr_busy) begin
-        $display("[%0d] write 0x%03h abandoned by the configuration reset", cycle, wr_addr);
+        $display("[%0d] write 0x%03h abandoned by the configuration reset%s", cycle, wr_addr,
+                 wr_due ? {", ", due_timing()} : "");
         if (wr_aw_shown && wr_w_shown)
           shadow_write(wr_addr, wr_data, wr_strobe, 2);
       end
@@ -687,6 +737,8 @@ module srch_tb;
         end else begin
           cfg_awvalid = 1'b1;
           cfg_awaddr = wr_addr[11:0];
+          if (!wr_aw_shown)
+            wr_shown_at = cycle;
           wr_aw_shown = 1;
         end
       end else
@@ -712,12 +764,15 @@ module srch_tb;
       if (aw_hs) begin
         wr_aw_done = 1;
         wr_class = core_class();
+        wr_taken_at = cycle;
       end
       if (w_hs)
         wr_w_done = 1;
       if (wr_aw_done && wr_w_done && cfg_bvalid !== 1'b1)
         wr_latency++;
       if (b_hs) begin
+        if (wr_due)
+          $display("[%0d] write 0x%03h response %0d, %s", cycle, wr_addr, cfg_bresp, due_timing());
         check_response("write", wr_addr, cfg_bresp, wr_arg2, wr_class, wr_fall_seen);
         if (wr_arg2[31:24] != 0 && wr_latency > int'(wr_arg2[31:24]))
           fail($sformatf("write 0x%03h took %0d clk_cfg cycles, limit %0d", wr_addr, wr_latency, wr_arg2[31:24]));
@@ -813,14 +868,27 @@ module srch_tb;
           job_tail++;
         end
         EV_AXI_WRITE, EV_AXI_READ: begin
-          axq_kind[axq_tail % AXI_QUEUE] = kind;
-          axq_addr[axq_tail % AXI_QUEUE] = int'(r[139:128]);
-          axq_arg[axq_tail % AXI_QUEUE] = r[127:64];
-          axq_arg2[axq_tail % AXI_QUEUE] = r[63:0];
-          axq_tail++;
+          if (kind == EV_AXI_WRITE && r[63:32] != 0) begin
+            if (due_pending)
+              fail($sformatf("write 0x%03h due at cycle %0d is still waiting", due_addr, due_cycle));
+            if (cycle > int'(r[63:32]))
+              fail($sformatf("write 0x%03h due at cycle %0d reached only at %0d", r[139:128], r[63:32], cycle));
+            due_pending = 1;
+            due_missed = 0;
+            due_cycle = int'(r[63:32]);
+            due_addr = int'(r[139:128]);
+            due_arg = r[127:64];
+            due_arg2 = r[63:0];
+          end else begin
+            axq_kind[axq_tail % AXI_QUEUE] = kind;
+            axq_addr[axq_tail % AXI_QUEUE] = int'(r[139:128]);
+            axq_arg[axq_tail % AXI_QUEUE] = r[127:64];
+            axq_arg2[axq_tail % AXI_QUEUE] = r[63:0];
+            axq_tail++;
+          end
         end
         EV_AXI_SYNC: begin
-          if (axq_head != axq_tail || wr_busy || rd_busy)
+          if (axq_head != axq_tail || wr_busy || rd_busy || due_pending)
             break;
         end
         EV_WAIT_REPORT: begin
@@ -861,7 +929,7 @@ module srch_tb;
       fail($sformatf("report cut off after %0d beats", rx_length));
     if (job_head != job_tail)
       fail($sformatf("%0d descriptor beats never taken", job_tail - job_head));
-    if (axq_head != axq_tail || wr_busy || rd_busy)
+    if (axq_head != axq_tail || wr_busy || rd_busy || due_pending)
       fail("configuration accesses left unfinished");
     $display("[%0d] %s: %0d reports, %0d descriptors, %0d configuration accesses, %0d samples, %0d errors",
              cycle, why, reports_received, descriptors_sent, axi_done_count, smp_index, errors);
