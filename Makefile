@@ -283,8 +283,8 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/srch_placed.def
 
 # Checks of the final layout
-# The same checks read the changed layout of a metal revision, with its
-# own reports and sign-off.
+# The same checks can read the changed layout of a metal revision, with
+# its own reports and sign-off.
 FINAL_DEF = $(BUILD_DIR)/final/$(DESIGN_TOP).def
 CHECK_REPORTS = $(BUILD_DIR)/reports
 CHECK_IR = build/signoff/srch/ir
@@ -314,15 +314,11 @@ power-sources: $(BUILD_DIR)/final/srch.gds
 # compares with this layout.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?= --record
-# Metal revision 1 follows on the same run: the change is made on this
-# layout, signed off with its own configuration and checked alike.
 signoff: $(BUILD_DIR)/final/srch.gds power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-clock-routing check-clocks check-current-density || status=1; \
-	$(MAKE) sim-scan sim-xcheck || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-checks eco-compare || status=1; \
+	$(MAKE) sim-scan sim-xcheck test-metal-eco || status=1; \
 	exit $$status
 
 # Checks seen failing on bad inputs
@@ -397,19 +393,15 @@ prove-survivors:
 .PHONY: prove-survivors
 
 # Continuous integration
-# The bench, its mutants and coverage, the patched copy's bench for metal
-# revision 1, the flow through global placement
+# The bench, its mutants and coverage, the flow through global placement
 # with its equivalence proof and floorplan check, the early sign-off on the
 # placed design, the proofs of the surviving mutants, the long bench run
-# and its mutant, the scan-shift and
-# unknown-output simulations, and the checks seen failing on bad inputs.
+# and its mutant, the scan-shift and unknown-output simulations, and the
+# checks seen failing on bad inputs.
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 ci:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-	$(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff-eco-ci
-	$(MAKE) test-eco-bench
 	$(MAKE) prove-survivors bench-long test-bench-long
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
@@ -418,5 +410,4 @@ ci:
 
 .PHONY: picture-place picture-final ci
 include flow/handoff.mk
-include eco/copy.mk
 include flow/metal_eco.mk

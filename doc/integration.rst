@@ -177,11 +177,11 @@ The block carries 48 clusters of spare cells for a functional fix in the metal l
 Metal revisions
 ---------------
 
-Two revisions of the block are supported. Revision 0 is release 1.1. Revision 1 is release 1.2, a metal-only change of the 1.1 layout on its spare cells, with the same outline and pins. The change is in the configuration unit alone. A write to a read-only register has no effect on either revision, but it completes with SLVERR on revision 1 and, outside a core reset, with OKAY on revision 0, so on revision 1 software can see from the response that such a write did nothing.
+Two register revisions of the block exist. Revision 0 is release 1.1. Revision 1 is release 1.2, a metal-only change of the 1.1 layout on its spare cells, with the same outline and pins, and release 2.0, a new layout with the same outline and pins whose RTL holds the change. The change is in the configuration unit alone. A write to a read-only register has no effect on either revision, but it completes with SLVERR on revision 1 and, outside a core reset, with OKAY on revision 0, so on revision 1 software can see from the response that such a write did nothing.
 
 Software tells the parts apart by CONFIG[19:16], which reads 0 on revision 0 and 1 on revision 1. Take the field from a read that completes with OKAY, because a read during a core reset returns 0 with SLVERR. The interface description gives the field and the write policy of each revision (Interface, Metal revisions).
 
-The hand-off views of release 1.2 are those of the changed layout: GDS, LEF, Liberty, netlist, SPEF and SDC, which ``make eco-views`` writes to build/eco/views with the same scripts as ``make views`` for release 1.1 (``make eco-reports`` likewise for the reports). The abstract LEF is the same for both revisions, while the GDS, netlist, SPEF and timing views differ. Take every view from the one revision that the chip carries.
+``make views`` writes the hand-off views of the release that the checkout builds: GDS, LEF, Liberty, netlist, SPEF and SDC. The abstract LEF is the same for every release, while the GDS, netlist, SPEF and timing views differ. Take every view from the one release that the chip carries.
 
 Routing keep-outs and fill
 --------------------------

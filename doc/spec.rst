@@ -374,7 +374,7 @@ Scheduler and configuration
 
 srch_sched owns the job port, the descriptor checks, both queues, the save slot, the reserve of the measurement queue and DROPPED. It drives the array's batch commands, the readout streams (routing the accumulator's stream to the group decoder or the sorter), the group decoder, the sorter's clear and the report requests. It gives srch_cfg the STATUS fields and DROPPED.
 
-srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR. On metal revision 1 the configuration side also answers every write to a read-only register with SLVERR. It decides this from the request's address alone, so the state of the core does not change the answer. CONFIG[19:16] then reads 1, the package constant METAL_REVISION (Interface, Metal revisions).
+srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR. The configuration side also answers every write to a read-only register with SLVERR, as metal revision 1 did. It decides this from the request's address alone, so the state of the core does not change the answer. CONFIG[19:16] reads 1, the package constant METAL_REVISION, because the registers behave as revision 1's (Interface, Metal revisions).
 
 Sizes and rates
 ---------------

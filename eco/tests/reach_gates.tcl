@@ -1,12 +1,11 @@
-# Metal revision 1 on spare gates
+# Change on known registers, for the reach test
 
 # Signals
 # reg:NAME is the output of register NAME, old:NAME the net that drives its
 # D pin in the start layout, and any other word a gate of this list.
 # Each gate is {name kind {pin signal ...}}, and each fix is {register pin
-# gate}. The gates follow the RTL of the patch term for term, and
-# equivalence with the resynthesized RTL compares the registers' next
-# states.
+# gate}. These are the gates of metal revision 1, whose registers every
+# layout since has, so the test reaches the spare search.
 
 # Refuse writes to read-only registers
 # cfg_bresp[1] takes rst_cfg in place of its old next state when the slave
