@@ -306,6 +306,26 @@ power-sources: $(BUILD_DIR)/final/srch.gds
 	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 151.2 --offset VDD=86.94 --offset VSS=162.54 \
 		--out signoff/srch.power.toml
 
+# SRAM power from the datasheets
+# Accesses are counted from a sign-off's activity on each SRAM's enable, and
+# the busiest instance of each macro type gives that type's figure
+# (specification, Power).
+SRAM_DOC := $(KIT_SRAM)/doc
+SRAM_ACTIVITY ?= build/signoff/srch/activity/activity.tcl
+sram-power:
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) flow/sram_power.py --def $(FINAL_DEF) --activity $(SRAM_ACTIVITY) --doc-dir $(SRAM_DOC) \
+		--clock-mhz 115.2 --toml signoff/srch.sram.toml --report $(BUILD_DIR)/reports/sram_power.txt
+
+# Power by unit and kind against an earlier release
+# POWER_BEFORE names that release's sign-off folder and final DEF.
+POWER_BEFORE ?= build/release_1_2/signoff/srch build/release_1_2/flow/final/srch.def
+power-report:
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) flow/power_report.py --before $(firstword $(POWER_BEFORE))/power/instances.tsv $(lastword $(POWER_BEFORE)) \
+		--after build/signoff/srch/power/instances.tsv $(FINAL_DEF) --activity build/signoff/srch/activity/activity.tcl \
+		--out $(BUILD_DIR)/reports/power_compare.txt
+
 # Sign-off of the final layout
 # Every stage from synthesis to GDS, the whole sign-off run, then the
 # project's own checks of the layout. The checks run even when sign-off
@@ -408,6 +428,6 @@ ci:
 	$(MAKE) sim-scan sim-xcheck
 	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks test-check-views
 
-.PHONY: picture-place picture-final ci
+.PHONY: picture-place picture-final ci sram-power power-report
 include flow/handoff.mk
 include flow/metal_eco.mk

@@ -212,7 +212,9 @@ def main():
         if not found:
             unjudged.append(f"no net reaches the port {clock}")
         queue += found
+    # a net that reaches a register or a macro is a leaf; a clock gate roots its bank's tree
     seen = set()
+    gate_nets = {}
     while queue:
         name = queue.pop(0)
         if name in seen:
@@ -223,16 +225,24 @@ def main():
             if instance == "PIN":
                 continue
             master = masters.get(instance, "")
+            if CLOCK_GATES.match(master):
+                gate_nets.setdefault(instance, []).append(name)
             if pin in outputs.get(master, set()):
                 continue
             if BUFFERS.match(master) or CLOCK_GATES.match(master):
                 queue += [by_pin[(instance, out)] for out in outputs.get(master, set()) if (instance, out) in by_pin]
-            if not BUFFERS.match(master):
+            else:
                 leaf = True
         if not leaf:
             upper.append(name)
     if not upper:
         unjudged.append("no clock net above the leaves")
+
+    # every net into and out of a clock gate must lie above the leaves
+    for gate, gate_net_names in sorted(gate_nets.items()):
+        for name in gate_net_names:
+            if name not in upper:
+                failures.append(f"{name}: enters or leaves clock gate {gate} and also reaches registers or macros")
 
     # hold every upper net to the rule
     rule = rules.get(args.rule)
@@ -249,7 +259,8 @@ def main():
         if spacing.get(layer) is None or spacing[layer] < 2 * minimum_spacing.get(layer, 0.0) - 1e-6:
             failures.append(f"{args.rule} spaces {layer} at {spacing.get(layer)} um, under twice the minimum "
                             f"{minimum_spacing.get(layer)} um")
-    lines = [f"Clock nets above the leaf buffers of {', '.join(args.clocks)}, from {args.def_path}", ""]
+    lines = [f"Clock nets above the leaf buffers of {', '.join(args.clocks)}, from {args.def_path}",
+             f"{len(gate_nets)} clock gates, each of whose nets in and out must lie above the leaves", ""]
     for layer in CLOCK_LAYERS:
         if layer in rule:
             lines.append(f"Rule {args.rule} on {layer}: width {rule[layer]:g} um, spacing {spacing.get(layer)} um "

@@ -10,9 +10,9 @@ proc is_clock_gate {inst} {
 
 # List the clock nets above the leaf buffers
 # The walk starts at the clock ports and goes on through buffers, inverters
-# and clock gates. A net that reaches a register, a macro or a clock gate is
-# a leaf net, as the tree builder counts it, and the nets below a clock gate
-# form a tree of their own.
+# and clock gates. A net that reaches a register or a macro is a leaf net.
+# Each clock gate stands at the root of its bank's tree, so the nets into
+# and out of it are upper nets unless they reach registers themselves.
 proc upper_clock_nets {ports} {
   set upper {}
   set nets {}
@@ -36,7 +36,7 @@ proc upper_clock_nets {ports} {
           }
         }
       }
-      if {![is_buffer $inst]} {
+      if {![is_buffer $inst] && ![is_clock_gate $inst]} {
         set leaf 1
       }
     }

@@ -21,6 +21,38 @@ foreach region [$block getRegions] {
 }
 log_step "$released fences released"
 
+# Place each clock gate at its bank's clock root
+# The gate goes to the centre of the registers that its output clocks, so
+# the tree below it starts where the bank lies, and a closed gate stops the
+# bank's own leaf buffers too.
+set gates_placed 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    error "flow: clock gate [$inst getName] clocks nothing"
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+  $inst setLocation $x $y
+  incr gates_placed
+}
+detailed_placement
+log_step "$gates_placed clock gates placed at their banks' centres"
+
 # Build both trees
 # Leaves are built to 0.2 ns at the slow corner, under the 0.3 ns of the
 # constraints, so that clock pins stay within 150 ps at the typical corner.

@@ -1,4 +1,4 @@
-include = ["signoff/srch.limits.toml", "signoff/srch.power.toml", "signoff/srch.block.toml"]
+include = ["signoff/srch.limits.toml", "signoff/srch.power.toml", "signoff/srch.sram.toml", "signoff/srch.block.toml"]
 design = "design.json"
 patience = 3
 
