@@ -326,6 +326,14 @@ power-report:
 		--after build/signoff/srch/power/instances.tsv $(FINAL_DEF) --activity build/signoff/srch/activity/activity.tcl \
 		--out $(BUILD_DIR)/reports/power_compare.txt
 
+# The ten worst setup and hold endpoints of each view against that release
+RELEASE_VIEWS = $(foreach mode,func shift,$(addprefix $(mode)/,$(CORNER_slow) $(CORNER_typical) $(CORNER_fast)))
+slack-compare:
+	mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) flow/compare_slacks.py --before $(firstword $(POWER_BEFORE)) --after build/signoff/srch \
+		$(addprefix --view ,$(RELEASE_VIEWS)) --threshold 1000 --out $(BUILD_DIR)/reports/slack_compare.txt > /dev/null
+	@grep -A12 "^setup\|^hold" $(BUILD_DIR)/reports/slack_compare.txt | grep -v "^--\|endpoints new"
+
 # Sign-off of the final layout
 # Every stage from synthesis to GDS, the whole sign-off run, then the
 # project's own checks of the layout. The checks run even when sign-off
@@ -358,13 +366,18 @@ test-floorplan-check:
 		else echo "test-floorplan-check: PASS, refused"; fi
 
 test-layout-checks:
-	@echo "test-layout-checks: a clock net off the rule, a clock jog past its pin, a skewed macro group and an overloaded rail must fail"
+	@echo "test-layout-checks: a clock net off the rule, a clock jog past its pin, a clock gate on a leaf net, a skewed macro group and an overloaded rail must fail"
 	@if $(PYTHON) flow/check_clock_routing.py --def tests/cases/layout_checks/clock_bad.def --tech-lef $(TECH_LEF) \
 		--cell-lef $(SC_LEF) --clocks clk_core --report $(BUILD_DIR)/test_clock_routing.txt; \
 		then echo "test-layout-checks: FAIL, the bad clock routing passed"; exit 1; fi
 	@if $(PYTHON) flow/check_clock_routing.py --def tests/cases/layout_checks/clock_jog.def --tech-lef $(TECH_LEF) \
 		--cell-lef $(SC_LEF) --clocks clk_core --report $(BUILD_DIR)/test_clock_jog.txt; \
 		then echo "test-layout-checks: FAIL, the clock jog past the pin access passed"; exit 1; fi
+	@if $(PYTHON) flow/check_clock_routing.py --def tests/cases/layout_checks/clock_gate_bad.def --tech-lef $(TECH_LEF) \
+		--cell-lef $(SC_LEF) --clocks clk_core --report $(BUILD_DIR)/test_clock_gate.txt 2> $(BUILD_DIR)/test_clock_gate.log; \
+		then echo "test-layout-checks: FAIL, the clock gate on a leaf net passed"; exit 1; fi
+	@grep -q "clk_leaf: enters or leaves clock gate u_icg" $(BUILD_DIR)/test_clock_gate.log || \
+		{ echo "test-layout-checks: FAIL, the clock gate on a leaf net was not named"; exit 1; }
 	@if $(PYTHON) flow/check_clocks.py --def tests/cases/layout_checks/clock_bad.def --lef $(SC_LEF) \
 		--insertion tests/cases/layout_checks/insertion_bad.txt --skew-groups tests/cases/layout_checks/skew_groups_bad.txt \
 		--group-limit 0.2 --difference-limit 0.1 --report $(BUILD_DIR)/test_clocks.txt; \
@@ -428,6 +441,6 @@ ci:
 	$(MAKE) sim-scan sim-xcheck
 	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks test-check-views
 
-.PHONY: picture-place picture-final ci sram-power power-report
+.PHONY: picture-place picture-final ci sram-power power-report slack-compare
 include flow/handoff.mk
 include flow/metal_eco.mk
