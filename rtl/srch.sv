@@ -221,6 +221,7 @@ module srch #(
   srch_code u_code (
     .clk(clk_core),
     .rst_n(rst_core),
+    .scan_en(scan_en),
     .cg_load(cg_load),
     .cg_type(cg_type),
     .cg_codes(cg_codes),
@@ -371,6 +372,7 @@ module srch #(
   srch_report u_report (
     .clk(clk_core),
     .rst_n(rst_core),
+    .scan_en(scan_en),
     .rq_valid(rq_valid),
     .rq_ready(rq_ready),
     .rq_header(rq_header),
@@ -391,6 +393,7 @@ module srch #(
   ) u_sched (
     .clk(clk_core),
     .rst_n(rst_core),
+    .scan_en(scan_en),
     .captured(captured),
     .smp_count(smp_count),
     .tmr_now(tmr_now),
@@ -469,6 +472,7 @@ module srch #(
   ) u_cfg (
     .clk(clk_core),
     .rst_n(rst_core),
+    .scan_en(scan_en),
     .clk_cfg(clk_cfg),
     .rst_cfg_n(rst_cfg),
     .cfg_awvalid(cfg_awvalid),

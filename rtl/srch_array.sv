@@ -269,6 +269,10 @@ module srch_array
   logic [12:0]        drain_eaddr;
   logic [3:0]         drain_shift;
   logic               drain_add;
+  logic               command_clk;
+  logic               run_clk;
+  logic               drain_clk;
+  logic               hold_clk;
 
   // Issue a chip
   // The first chip waits for the code unit. A chip whose stream chunk has not arrived waits too, and the lanes add zero meanwhile.
@@ -355,7 +359,14 @@ module srch_array
   end
 
   // Latch the command
-  always_ff @(posedge clk) begin
+  srch_icg u_command_icg (
+    .clk(clk),
+    .en(accept),
+    .test_en(scan_en),
+    .gclk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (accept) begin
       next_first <= bat_first;
       next_type <= bat_type;
@@ -486,7 +497,14 @@ module srch_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  srch_icg u_run_icg (
+    .clk(clk),
+    .en(arm),
+    .test_en(scan_en),
+    .gclk(run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (arm) begin
       run_id <= next_id;
       run_td <= next_td;
@@ -765,13 +783,23 @@ module srch_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  srch_icg u_drain_icg (
+    .clk(clk),
+    .en(issue_last),
+    .test_en(scan_en),
+    .gclk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     if (issue_last) begin
       drain_count <= run_count;
       drain_eaddr <= run_eaddr;
       drain_shift <= run_shift;
       drain_add <= run_add;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (drain_begin) begin
       drain_index <= '0;
     end else if (drain_active) begin
@@ -779,13 +807,23 @@ module srch_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  srch_icg u_hold_icg (
+    .clk(clk),
+    .en(drain_active),
+    .test_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (drain_active) begin
       hold_i <= lane_hold_i[drain_index[LANE_BITS-1:0]];
       hold_q <= lane_hold_q[drain_index[LANE_BITS-1:0]];
       hold_addr <= drain_eaddr + 13'(drain_index);
       hold_last <= (drain_index == drain_count - 6'd1);
     end
+  end
+
+  always_ff @(posedge clk) begin
     hold_shift <= drain_shift;
     hold_add <= drain_add;
   end

@@ -48,8 +48,13 @@ module srch_capture
   logic        slot_edge;
   logic        sf_edge;
   logic [23:0] count_next;
+  logic        slot_clk;
+  logic        sf_clk;
 
   logic [47:0] pack;
+  logic [2:0]  pack_load;
+  logic        word_load;
+  logic        word_clk;
   logic [1:0]  word_bank;
   logic [8:0]  word_addr;
   logic        write_valid;
@@ -146,9 +151,6 @@ module srch_capture
       tmr_new <= 1'b0;
       slot_tick <= 1'b0;
       sf_tick <= 1'b0;
-      slot_anchor <= '0;
-      sf_anchor <= '0;
-      slot_number <= '0;
     end else begin
       late_valid <= early_valid;
       smp_count <= count_next;
@@ -156,13 +158,39 @@ module srch_capture
       tmr_new <= early_new;
       slot_tick <= slot_edge;
       sf_tick <= sf_edge;
-      if (slot_edge) begin
-        slot_anchor <= count_next;
-        slot_number <= slot_split[3:0];
-      end
-      if (sf_edge) begin
-        sf_anchor <= count_next;
-      end
+    end
+  end
+
+  // Hold the tick anchors
+  srch_icg u_slot_icg (
+    .clk(clk),
+    .en(!rst_n || slot_edge),
+    .test_en(scan_en),
+    .gclk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (!rst_n) begin
+      slot_anchor <= '0;
+      slot_number <= '0;
+    end else if (slot_edge) begin
+      slot_anchor <= count_next;
+      slot_number <= slot_split[3:0];
+    end
+  end
+
+  srch_icg u_sf_icg (
+    .clk(clk),
+    .en(!rst_n || sf_edge),
+    .test_en(scan_en),
+    .gclk(sf_clk)
+  );
+
+  always_ff @(posedge sf_clk) begin
+    if (!rst_n) begin
+      sf_anchor <= '0;
+    end else if (sf_edge) begin
+      sf_anchor <= count_next;
     end
   end
 
@@ -171,19 +199,36 @@ module srch_capture
   end
 
   // Pack four samples a word
-  always_ff @(posedge clk) begin
-    if (late_valid) begin
-      case (smp_count[1:0])
-        2'd0: pack[15:0] <= late_sample;
-        2'd1: pack[31:16] <= late_sample;
-        2'd2: pack[47:32] <= late_sample;
-        default: ;
-      endcase
+  for (genvar slot = 0; slot < 3; slot++) begin : g_pack
+    logic pack_clk;
+
+    assign pack_load[slot] = late_valid && smp_count[1:0] == 2'(slot);
+
+    srch_icg u_pack_icg (
+      .clk(clk),
+      .en(pack_load[slot]),
+      .test_en(scan_en),
+      .gclk(pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      if (pack_load[slot]) begin
+        pack[16*slot +: 16] <= late_sample;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (late_valid && smp_count[1:0] == 2'd3) begin
+  assign word_load = late_valid && smp_count[1:0] == 2'd3;
+
+  srch_icg u_word_icg (
+    .clk(clk),
+    .en(word_load),
+    .test_en(scan_en),
+    .gclk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (word_load) begin
       write_bank <= 3'b001 << word_bank;
       write_addr <= word_addr;
     end

@@ -7,6 +7,7 @@ module srch_cfg
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clk_cfg,
   input  logic        rst_cfg_n,
 
@@ -70,12 +71,19 @@ module srch_cfg
   logic [8:0]  req_word;
   logic [31:0] req_wdata;
   logic [3:0]  req_wstrb;
+  logic        write_take;
+  logic        write_clk;
+  logic        read_load;
+  logic        read_clk;
 
   logic        ack_toggle;
   logic        core_busy;
   logic        op_table;
   logic        rsp_error;
   logic [31:0] rsp_rdata;
+  logic        response_load;
+  logic        response_clk;
+  logic        access_clk;
   logic        irq_enable;
   logic        irq_core;
   logic        accept;
@@ -115,14 +123,11 @@ module srch_cfg
       cfg_bresp <= RESP_OKAY;
       cfg_rvalid <= 1'b0;
       cfg_rresp <= RESP_OKAY;
-      cfg_rdata <= '0;
       local_error <= 1'b0;
       req_toggle <= 1'b0;
       req_live <= 1'b0;
       req_write <= 1'b0;
       req_word <= '0;
-      req_wdata <= '0;
-      req_wstrb <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -132,8 +137,6 @@ module srch_cfg
             cfg_wready <= 1'b1;
             req_write <= 1'b1;
             req_word <= cfg_awaddr[10:2];
-            req_wdata <= cfg_wdata;
-            req_wstrb <= cfg_wstrb;
             local_error <= !mapped(cfg_awaddr[11:5]) || !core_running;
           end else if (core_idle && cfg_arvalid) begin
             state <= HANDSHAKE;
@@ -153,7 +156,6 @@ module srch_cfg
             cfg_bresp <= RESP_SLVERR;
             cfg_rvalid <= !req_write;
             cfg_rresp <= RESP_SLVERR;
-            cfg_rdata <= '0;
           end else begin
             state <= WAIT;
             req_toggle <= !req_toggle;
@@ -168,7 +170,6 @@ module srch_cfg
             cfg_bresp <= (rsp_error || ro_write) ? RESP_SLVERR : RESP_OKAY;
             cfg_rvalid <= !req_write;
             cfg_rresp <= rsp_error ? RESP_SLVERR : RESP_OKAY;
-            cfg_rdata <= rsp_rdata;
           end
         end
         RESPOND: begin
@@ -179,6 +180,44 @@ module srch_cfg
           end
         end
       endcase
+    end
+  end
+
+  // hold the write data and the read data
+  assign write_take = state == IDLE && core_idle && cfg_awvalid && cfg_wvalid;
+  assign read_load = (state == HANDSHAKE && local_error) || (state == WAIT && core_idle);
+
+  srch_icg u_write_icg (
+    .clk(clk_cfg),
+    .en(!rst_cfg_n || write_take),
+    .test_en(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_cfg_n) begin
+      req_wdata <= '0;
+      req_wstrb <= '0;
+    end else if (write_take) begin
+      req_wdata <= cfg_wdata;
+      req_wstrb <= cfg_wstrb;
+    end
+  end
+
+  srch_icg u_read_icg (
+    .clk(clk_cfg),
+    .en(!rst_cfg_n || read_load),
+    .test_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_cfg_n) begin
+      cfg_rdata <= '0;
+    end else if (state == HANDSHAKE && local_error) begin
+      cfg_rdata <= '0;
+    end else if (state == WAIT && core_idle) begin
+      cfg_rdata <= rsp_rdata;
     end
   end
 
@@ -203,12 +242,8 @@ module srch_cfg
       core_busy <= 1'b0;
       op_table <= 1'b0;
       rsp_error <= 1'b1;
-      rsp_rdata <= '0;
       acc_req <= 1'b0;
       acc_we <= 1'b0;
-      acc_addr <= '0;
-      acc_wdata <= '0;
-      acc_wstrb <= '0;
       irq_enable <= 1'b0;
       irq_core <= 1'b0;
     end else begin
@@ -218,14 +253,10 @@ module srch_cfg
         op_table <= req_word[8];
         acc_req <= req_word[8];
         acc_we <= req_write;
-        acc_addr <= req_word[7:0];
-        acc_wdata <= req_wdata;
-        acc_wstrb <= req_wstrb;
       end else if (core_busy && !op_table) begin
         core_busy <= 1'b0;
         ack_toggle <= req_toggle;
         rsp_error <= 1'b0;
-        rsp_rdata <= acc_we ? '0 : register_value;
         if (acc_we && acc_addr[2:0] == 3'd2 && acc_wstrb[0]) begin
           irq_enable <= acc_wdata[0];
         end
@@ -234,10 +265,50 @@ module srch_cfg
         ack_toggle <= req_toggle;
         acc_req <= 1'b0;
         rsp_error <= 1'b0;
-        rsp_rdata <= acc_we ? '0 : acc_rdata;
       end else if (!req_live && !core_busy) begin
         ack_toggle <= req_toggle;
       end
+    end
+  end
+
+  // hold the access fields
+  srch_icg u_access_icg (
+    .clk(clk),
+    .en(!rst_n || accept),
+    .test_en(scan_en),
+    .gclk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!rst_n) begin
+      acc_addr <= '0;
+      acc_wdata <= '0;
+      acc_wstrb <= '0;
+    end else if (accept) begin
+      acc_addr <= req_word[7:0];
+      acc_wdata <= req_wdata;
+      acc_wstrb <= req_wstrb;
+    end
+  end
+
+  // hold the response
+  // accept needs an idle core, so it never meets a response.
+  assign response_load = core_busy && (!op_table || acc_ack);
+
+  srch_icg u_response_icg (
+    .clk(clk),
+    .en(!rst_n || response_load),
+    .test_en(scan_en),
+    .gclk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      rsp_rdata <= '0;
+    end else if (core_busy && !op_table) begin
+      rsp_rdata <= acc_we ? '0 : register_value;
+    end else if (core_busy && acc_ack) begin
+      rsp_rdata <= acc_we ? '0 : acc_rdata;
     end
   end
 

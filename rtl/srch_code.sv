@@ -3,6 +3,7 @@
 module srch_code (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cg_load,
   input  logic [2:0]  cg_type,
   input  logic [5:0]  cg_codes,
@@ -43,6 +44,7 @@ module srch_code (
   localparam logic [15:0] SEQ_Y = 16'b1111_1010_1100_1000;
 
   logic [2:0]  batch_type;
+  logic        batch_clk;
   logic [4:0]  code_first;
   logic [5:0]  code_count;
   logic        is_scr;
@@ -55,6 +57,7 @@ module srch_code (
   logic        chips_valid;
   logic        advance;
   logic [63:0] next_chips;
+  logic        chips_clk;
   logic [7:0]  chip_index;
   logic        psc_chip;
   logic [15:0] ssc_chips;
@@ -71,11 +74,15 @@ module srch_code (
   logic        key_valid;
   logic [5:0]  key_group;
   logic [15:0] key_phase;
+  logic        key_clk;
   logic [15:0] frame_index;
+  logic        frame_load;
+  logic        frame_clk;
   logic        frame_end;
   logic [15:0] frame_next;
   logic [15:0] kept_index;
   logic [15:0] kept_chips;
+  logic        kept_clk;
   logic        x_settled;
   logic        y_settled;
   logic [7:0]  x_real;
@@ -101,6 +108,7 @@ module srch_code (
   logic [31:0] stream_mask;
   logic [31:0] word_chips;
   logic [31:0] queue [3];
+  logic [2:0]  queue_load;
   logic [1:0]  queue_count;
   logic [31:0] table_chips;
   logic        take;
@@ -125,7 +133,14 @@ module srch_code (
     else if (cg_load)
       batch_type <= cg_type;
 
-  always_ff @(posedge clk)
+  srch_icg u_batch_icg (
+    .clk(clk),
+    .en(cg_load),
+    .test_en(scan_en),
+    .gclk(batch_clk)
+  );
+
+  always_ff @(posedge batch_clk)
     if (cg_load) begin
       code_first <= cg_code_first;
       code_count <= cg_codes;
@@ -189,7 +204,14 @@ module srch_code (
 
   // Chip 0 of the PSC and of every SSC is +1 on all streams. With these and a
   // recalled SCR start, chip 0 is shown in the cycle after cg_load.
-  always_ff @(posedge clk)
+  srch_icg u_chips_icg (
+    .clk(clk),
+    .en(!rst_n || load_direct || advance),
+    .test_en(scan_en),
+    .gclk(chips_clk)
+  );
+
+  always_ff @(posedge chips_clk)
     if (!rst_n)
       cg_chips <= '0;
     else if (load_direct)
@@ -240,7 +262,14 @@ module srch_code (
     else if (scr_keep)
       key_valid <= 1'b1;
 
-  always_ff @(posedge clk)
+  srch_icg u_key_icg (
+    .clk(clk),
+    .en(scr_start),
+    .test_en(scan_en),
+    .gclk(key_clk)
+  );
+
+  always_ff @(posedge key_clk)
     if (scr_start) begin
       key_group <= cg_group;
       key_phase <= cg_phase;
@@ -255,7 +284,14 @@ module srch_code (
       scr_loaded <= 1'b1;
 
   // keep chip 0 and the frame position of chip 1
-  always_ff @(posedge clk)
+  srch_icg u_kept_icg (
+    .clk(clk),
+    .en(scr_keep),
+    .test_en(scan_en),
+    .gclk(kept_clk)
+  );
+
+  always_ff @(posedge kept_clk)
     if (scr_keep) begin
       kept_chips <= next_chips[15:0];
       kept_index <= frame_next;
@@ -265,7 +301,16 @@ module srch_code (
   assign frame_end = frame_index == FRAME_LAST;
   assign frame_next = frame_end ? 16'd0 : frame_index + 16'd1;
 
-  always_ff @(posedge clk)
+  assign frame_load = scr_recall || scr_finish || scr_advance;
+
+  srch_icg u_frame_icg (
+    .clk(clk),
+    .en(frame_load),
+    .test_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk)
     if (scr_recall)
       frame_index <= kept_index;
     else if (scr_finish)
@@ -282,6 +327,7 @@ module srch_code (
   ) u_x (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(scr_start),
     .distance(cg_phase + {3'd0, cg_group, 7'd0}),
     .settled(x_settled),
@@ -302,6 +348,7 @@ module srch_code (
   ) u_y (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(scr_start),
     .distance(cg_phase),
     .settled(y_settled),
@@ -373,12 +420,24 @@ module srch_code (
   assign push_slot = queue_count - {1'b0, pop};
   assign table_chips = queue_count != 2'd0 ? queue[0] : word_chips;
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 3; k++)
+  for (genvar k = 0; k < 3; k++) begin : g_queue
+    logic queue_clk;
+
+    assign queue_load[k] = (push && push_slot == 2'(k)) || (pop && k < 2);
+
+    srch_icg u_queue_icg (
+      .clk(clk),
+      .en(queue_load[k]),
+      .test_en(scan_en),
+      .gclk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk)
       if (push && push_slot == 2'(k))
         queue[k] <= word_chips;
       else if (pop && k < 2)
         queue[k] <= queue[k+1];
+  end
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -8,6 +8,7 @@ module srch_code_lfsr #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [15:0]        distance,
   output logic               settled,
@@ -72,6 +73,11 @@ module srch_code_lfsr #(
   logic [17:0] kept_state;
   logic        far;
   logic        near;
+  logic        jump_load;
+  logic        jump_clk;
+  logic        run_load;
+  logic        run_clk;
+  logic        kept_clk;
 
   // fixed networks
   for (genvar t = 0; t < 18; t++) begin : g_row
@@ -96,7 +102,16 @@ module srch_code_lfsr #(
   assign near = remaining[7:0] != 8'd0;
   assign settled = !far && !near;
 
-  always_ff @(posedge clk)
+  assign jump_load = start || far || near;
+
+  srch_icg u_jump_icg (
+    .clk(clk),
+    .en(!rst_n || jump_load),
+    .test_en(scan_en),
+    .gclk(jump_clk)
+  );
+
+  always_ff @(posedge jump_clk)
     if (!rst_n)
       remaining <= '0;
     else if (start)
@@ -106,7 +121,7 @@ module srch_code_lfsr #(
     else if (near)
       remaining[7:0] <= remaining[7:0] - 8'd1;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge jump_clk)
     if (start)
       jump_state <= FIRST;
     else if (far)
@@ -117,7 +132,16 @@ module srch_code_lfsr #(
   // running state
   assign run_following = wrap ? run_wrapped : run_next;
 
-  always_ff @(posedge clk)
+  assign run_load = recall || restore || advance;
+
+  srch_icg u_run_icg (
+    .clk(clk),
+    .en(run_load),
+    .test_en(scan_en),
+    .gclk(run_clk)
+  );
+
+  always_ff @(posedge run_clk)
     if (recall)
       run_state <= kept_state;
     else if (restore)
@@ -126,7 +150,14 @@ module srch_code_lfsr #(
       run_state <= run_following;
 
   // keep the state of chip 1 after a restore
-  always_ff @(posedge clk)
+  srch_icg u_kept_icg (
+    .clk(clk),
+    .en(keep),
+    .test_en(scan_en),
+    .gclk(kept_clk)
+  );
+
+  always_ff @(posedge kept_clk)
     if (keep)
       kept_state <= run_following;
 

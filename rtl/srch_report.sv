@@ -4,6 +4,7 @@ module srch_report
   import srch_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rq_valid,
   output logic        rq_ready,
@@ -40,6 +41,7 @@ module srch_report
   logic                memory_read;
   logic [7:0]          memory_address;
   logic [63:0]         memory_data_in;
+  logic                memory_data_clk;
   logic [63:0]         memory_data_out;
 
   logic                read_at_macro;
@@ -52,6 +54,9 @@ module srch_report
   logic                send;
   logic [PREFETCH-1:0] filled;
   logic [PREFETCH-1:0] kept;
+  logic                port_load;
+  logic                port_clk;
+  logic [PREFETCH-2:0] spare_load;
   logic [63:0]         spare [PREFETCH-1];
   logic [PREFETCH-2:0] spare_last;
   logic [63:0]         behind [PREFETCH-1];
@@ -153,6 +158,16 @@ module srch_report
     end else if (read_now) begin
       memory_address <= read_pointer;
     end
+  end
+
+  srch_icg u_memory_data_icg (
+    .clk(clk),
+    .en(write_now),
+    .test_en(scan_en),
+    .gclk(memory_data_clk)
+  );
+
+  always_ff @(posedge memory_data_clk) begin
     if (header_take) begin
       memory_data_in <= rq_header;
     end else if (copying) begin
@@ -211,7 +226,16 @@ module srch_report
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign port_load = (read_arrived && !kept[0]) || (send && filled[1]);
+
+  srch_icg u_port_icg (
+    .clk(clk),
+    .en(!rst_n || port_load),
+    .test_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       rpt_data <= '0;
       rpt_last <= 1'b0;
@@ -233,8 +257,19 @@ module srch_report
     behind_last[PREFETCH-2] = spare_last[PREFETCH-2];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PREFETCH - 1; i++) begin
+  for (genvar i = 0; i < PREFETCH - 1; i++) begin : g_spare
+    logic spare_clk;
+
+    assign spare_load[i] = (read_arrived && !kept[i+1] && kept[i]) || send;
+
+    srch_icg u_spare_icg (
+      .clk(clk),
+      .en(spare_load[i]),
+      .test_en(scan_en),
+      .gclk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
       if (read_arrived && !kept[i+1] && kept[i]) begin
         spare[i] <= read_data;
         spare_last[i] <= arrived_last;

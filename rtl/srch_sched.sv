@@ -4,6 +4,7 @@ module srch_sched #(
   parameter int LANES = 24
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic [23:0] captured,
@@ -294,14 +295,56 @@ module srch_sched #(
     port_data <= job_data[59:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (port_take) begin
-      case (port_index)
-        3'd0: beat0 <= port_data[55:0];
-        3'd1: beat1 <= port_data[47:0];
-        3'd2: beat2 <= port_data;
-        default: ;
-      endcase
+  // gate the beat registers
+  // The code count and the low halves of the window differences below load with their beat and
+  // share its gate.
+  logic beat0_load;
+  logic beat1_load;
+  logic beat2_load;
+  logic beat0_clk;
+  logic beat1_clk;
+  logic beat2_clk;
+
+  assign beat0_load = port_take && port_index == 3'd0;
+  assign beat1_load = port_take && port_index == 3'd1;
+  assign beat2_load = port_take && port_index == 3'd2;
+
+  srch_icg u_beat0_icg (
+    .clk(clk),
+    .en(beat0_load),
+    .test_en(scan_en),
+    .gclk(beat0_clk)
+  );
+
+  srch_icg u_beat1_icg (
+    .clk(clk),
+    .en(beat1_load),
+    .test_en(scan_en),
+    .gclk(beat1_clk)
+  );
+
+  srch_icg u_beat2_icg (
+    .clk(clk),
+    .en(beat2_load),
+    .test_en(scan_en),
+    .gclk(beat2_clk)
+  );
+
+  always_ff @(posedge beat0_clk) begin
+    if (beat0_load) begin
+      beat0 <= port_data[55:0];
+    end
+  end
+
+  always_ff @(posedge beat1_clk) begin
+    if (beat1_load) begin
+      beat1 <= port_data[47:0];
+    end
+  end
+
+  always_ff @(posedge beat2_clk) begin
+    if (beat2_load) begin
+      beat2 <= port_data;
     end
   end
 
@@ -331,14 +374,14 @@ module srch_sched #(
   logic flag_extent;
   logic flag_window;
 
-  always_ff @(posedge clk) begin
-    if (port_take && port_index == 3'd0) begin
+  always_ff @(posedge beat0_clk) begin
+    if (beat0_load) begin
       desc_codes <= code_count(port_data[10:8], port_data[21:16]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_take && port_index == 3'd2) begin
+  always_ff @(posedge beat2_clk) begin
+    if (beat2_load) begin
       window_low <= {1'b0, port_data[29:20]} - {1'b0, port_data[9:0]};
       anchor_low <= {1'b0, port_data[29:20]} - {1'b0, port_data[49:40]};
     end
@@ -434,9 +477,25 @@ module srch_sched #(
 
   assign normal_push = input_commit && accept_normal;
 
-  always_ff @(posedge clk) begin
-    if (normal_push) begin
-      normal_job[normal_head + normal_count[1:0]] <= desc_job;
+  // gate each entry by its own write
+  logic [NORMAL_DEPTH-1:0] normal_load;
+
+  for (genvar i = 0; i < NORMAL_DEPTH; i++) begin : g_normal_job
+    logic normal_clk;
+
+    assign normal_load[i] = normal_push && normal_head + normal_count[1:0] == 2'(i);
+
+    srch_icg u_normal_job_icg (
+      .clk(clk),
+      .en(normal_load[i]),
+      .test_en(scan_en),
+      .gclk(normal_clk)
+    );
+
+    always_ff @(posedge normal_clk) begin
+      if (normal_load[i]) begin
+        normal_job[i] <= desc_job;
+      end
     end
   end
 
@@ -538,11 +597,51 @@ module srch_sched #(
       gap_anchor_passed[i] <= in_half(gap_since_anchor[i]) && gap_since_anchor[i] != '0;
       gap_hit[i] <= timer_changed && timer_value == gap_anchor_time[i];
     end
-    if (input_commit && accept_gap) begin
-      gap_job[gap_insert_index] <= desc_job;
-      gap_win_start[gap_insert_index] <= desc_win_start;
-      gap_win_end[gap_insert_index] <= desc_win_end;
-      gap_anchor_time[gap_insert_index] <= desc_anchor_time;
+  end
+
+  // gate each entry by its insert and by its anchor catch
+  logic [GAP_DEPTH-1:0] gap_load;
+  logic [GAP_DEPTH-1:0] gap_anchor_catch;
+  logic [GAP_DEPTH-1:0] gap_anchor_load;
+
+  for (genvar i = 0; i < GAP_DEPTH; i++) begin : g_gap_job
+    logic gap_clk;
+    logic gap_anchor_clk;
+
+    assign gap_load[i] = input_commit && accept_gap && gap_insert_index == 1'(i);
+
+    // The first cycle after an insert still compares the old anchor time.
+    assign gap_anchor_catch[i] = gap_valid[i] && gap_hit[i] && gap_settle[i] != 2'd0 && !gap_anchor_valid[i];
+    assign gap_anchor_load[i] = rst_n && gap_anchor_catch[i];
+
+    srch_icg u_gap_job_icg (
+      .clk(clk),
+      .en(gap_load[i]),
+      .test_en(scan_en),
+      .gclk(gap_clk)
+    );
+
+    srch_icg u_gap_anchor_icg (
+      .clk(clk),
+      .en(gap_anchor_load[i]),
+      .test_en(scan_en),
+      .gclk(gap_anchor_clk)
+    );
+
+    always_ff @(posedge gap_clk) begin
+      if (gap_load[i]) begin
+        gap_job[i] <= desc_job;
+        gap_win_start[i] <= desc_win_start;
+        gap_win_end[i] <= desc_win_end;
+        gap_anchor_time[i] <= desc_anchor_time;
+      end
+    end
+
+    always_ff @(posedge gap_anchor_clk) begin
+      if (gap_anchor_load[i]) begin
+        gap_anchor[i] <= smp_count_delayed;
+        gap_anchor_slot[i] <= slot_number_delayed;
+      end
     end
   end
 
@@ -565,11 +664,8 @@ module srch_sched #(
         end else if (gap_wait[i] != '1) begin
           gap_wait[i] <= gap_wait[i] + 16'd1;
         end
-        // The first cycle after an insert still compares the old anchor time.
-        if (gap_valid[i] && gap_hit[i] && gap_settle[i] != 2'd0 && !gap_anchor_valid[i]) begin
+        if (gap_anchor_catch[i]) begin
           gap_anchor_valid[i] <= 1'b1;
-          gap_anchor[i] <= smp_count_delayed;
-          gap_anchor_slot[i] <= slot_number_delayed;
         end
         if (gap_removed[i]) begin
           gap_valid[i] <= 1'b0;
@@ -660,9 +756,25 @@ module srch_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_write[2:0]] <= fifo_entry;
+  // gate each entry by its own write
+  logic [FIFO_DEPTH-1:0] fifo_load;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo_data
+    logic fifo_clk;
+
+    assign fifo_load[i] = fifo_push && fifo_write[2:0] == 3'(i);
+
+    srch_icg u_fifo_data_icg (
+      .clk(clk),
+      .en(fifo_load[i]),
+      .test_en(scan_en),
+      .gclk(fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+      if (fifo_load[i]) begin
+        fifo_data[i] <= fifo_entry;
+      end
     end
   end
 
@@ -681,6 +793,42 @@ module srch_sched #(
 
   assign request_entry = fifo_data[fifo_read[2:0]];
   assign request_count = request_entry.status == STATUS_DROPPED[2:0] ? dropped_report_count : 16'd0;
+
+  // gate the header and the dropped count
+  logic header_load;
+  logic count_load;
+  logic header_clk;
+  logic count_clk;
+
+  assign header_load = rst_n && request_state == RQ_IDLE && !fifo_empty;
+  assign count_load = rst_n && dropped_grant;
+
+  srch_icg u_rq_header_icg (
+    .clk(clk),
+    .en(header_load),
+    .test_en(scan_en),
+    .gclk(header_clk)
+  );
+
+  srch_icg u_dropped_count_icg (
+    .clk(clk),
+    .en(count_load),
+    .test_en(scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (header_load) begin
+      rq_header <= {16'd0, request_count, 11'd0, request_entry.entries, 1'b0, request_entry.status,
+                    request_entry.gap, request_entry.kind, request_entry.id};
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (count_load) begin
+      dropped_report_count <= dropped;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -708,7 +856,6 @@ module srch_sched #(
       end
       if (dropped_grant) begin
         dropped <= '0;
-        dropped_report_count <= dropped;
         dropped_pending <= 1'b1;
       end
       if (engine_grant && engine_push && engine_entry.status == STATUS_DONE[2:0]) begin
@@ -718,8 +865,6 @@ module srch_sched #(
         RQ_IDLE: begin
           if (!fifo_empty) begin
             rq_valid <= 1'b1;
-            rq_header <= {16'd0, request_count, 11'd0, request_entry.entries, 1'b0, request_entry.status,
-                          request_entry.gap, request_entry.kind, request_entry.id};
             request_is_done <= request_entry.status == STATUS_DONE[2:0];
             request_is_dropped <= request_entry.status == STATUS_DROPPED[2:0];
             fifo_read <= fifo_read + 4'd1;
@@ -912,42 +1057,283 @@ module srch_sched #(
   // request queue room
   // A request is set on the way into ENG_READY, ENG_RELEASE, ENG_REPORT or ENG_FAIL and
   // cleared by its grant, so the grant does not wait for a decode of the engine state.
+  logic engine_clear;
+  logic engine_raise;
+  logic engine_request_load;
+  logic engine_request_clk;
+
+  assign engine_clear = engine_grant || (engine_state == ENG_READY && preempt);
+  assign engine_raise = (readout_enter && !run_job.gap) || release_enter || report_enter || fail_enter;
+  assign engine_request_load = rst_n && !engine_clear && engine_raise;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_request <= 1'b0;
-    end else if (engine_grant || (engine_state == ENG_READY && preempt)) begin
+    end else if (engine_clear) begin
       engine_request <= 1'b0;
-    end else if (readout_enter && !run_job.gap) begin
+    end else if (engine_raise) begin
       engine_request <= 1'b1;
-      engine_need_room <= 1'b1;
-      engine_need_word <= 1'b0;
-      engine_delta <= -6'sd17;
-      engine_push <= 1'b0;
-    end else if (release_enter) begin
-      engine_request <= 1'b1;
-      engine_need_room <= 1'b0;
-      engine_need_word <= 1'b0;
-      engine_delta <= 6'sd17;
-      engine_push <= 1'b0;
-    end else if (report_enter) begin
-      engine_request <= 1'b1;
-      engine_need_room <= 1'b0;
-      engine_need_word <= 1'b0;
-      engine_delta <= 6'sd16 - signed'({1'b0, run_entries});
-      engine_push <= 1'b1;
-      engine_entry <= {STATUS_DONE[2:0], run_job.gap, run_job.kind, run_job.id, run_entries};
-    end else if (fail_enter) begin
-      engine_request <= 1'b1;
-      engine_need_room <= 1'b0;
-      engine_need_word <= !run_job.gap;
-      engine_delta <= run_job.gap ? 6'sd16 : -6'sd1;
-      engine_push <= 1'b1;
-      engine_entry <= {fail_next, run_job.gap, run_job.kind, run_job.id, 5'd0};
+    end
+  end
+
+  // gate the request's fields
+  srch_icg u_engine_request_icg (
+    .clk(clk),
+    .en(engine_request_load),
+    .test_en(scan_en),
+    .gclk(engine_request_clk)
+  );
+
+  always_ff @(posedge engine_request_clk) begin
+    if (engine_request_load) begin
+      if (readout_enter && !run_job.gap) begin
+        engine_need_room <= 1'b1;
+        engine_need_word <= 1'b0;
+        engine_delta <= -6'sd17;
+        engine_push <= 1'b0;
+      end else if (release_enter) begin
+        engine_need_room <= 1'b0;
+        engine_need_word <= 1'b0;
+        engine_delta <= 6'sd17;
+        engine_push <= 1'b0;
+      end else if (report_enter) begin
+        engine_need_room <= 1'b0;
+        engine_need_word <= 1'b0;
+        engine_delta <= 6'sd16 - signed'({1'b0, run_entries});
+        engine_push <= 1'b1;
+        engine_entry <= {STATUS_DONE[2:0], run_job.gap, run_job.kind, run_job.id, run_entries};
+      end else begin
+        engine_need_room <= 1'b0;
+        engine_need_word <= !run_job.gap;
+        engine_delta <= run_job.gap ? 6'sd16 : -6'sd1;
+        engine_push <= 1'b1;
+        engine_entry <= {fail_next, run_job.gap, run_job.kind, run_job.id, 5'd0};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     run_hit <= timer_changed && timer_value == (take_gap ? gap_anchor_time[gap_take_index] : run_anchor_time);
+  end
+
+  // name the engine's load conditions
+  logic tick_catch;
+  logic run_anchor_catch;
+  logic anchor_take;
+  logic tick_take;
+  logic tick_load;
+  logic anchor_load;
+  logic run_load;
+  logic engine_load;
+  logic readout_load;
+  logic save_load;
+
+  assign tick_catch = engine_state != ENG_IDLE && !tick_seen && (run_wcdma ? slot_tick : sf_tick);
+  assign run_anchor_catch = run_valid && run_job.gap && !run_anchor_valid && run_hit;
+  assign anchor_take = engine_state == ENG_ANCHOR && (!run_job.gap || run_anchor_valid);
+  assign tick_take = engine_state == ENG_TICK && !preempt && tick_seen;
+
+  assign tick_load = rst_n && tick_catch;
+  assign anchor_load = rst_n && (run_anchor_catch || take_gap);
+  assign run_load = rst_n && take_any;
+  assign engine_load = rst_n && (take_saved || anchor_take || tick_take
+                                 || engine_state inside {ENG_SETUP, ENG_COMPARE, ENG_CHECK, ENG_BASE, ENG_BASE_HIGH,
+                                                         ENG_BASE_WRAP, ENG_PHASE, ENG_PHASE_WRAP});
+  assign readout_load = rst_n && (engine_state == ENG_LOAD || (engine_state == ENG_STREAM_START && !run_ssc));
+  assign save_load = rst_n && engine_state == ENG_SAVE;
+
+  // gate the engine's holding registers
+  logic tick_clk;
+  logic anchor_clk;
+  logic run_clk;
+  logic engine_clk;
+  logic readout_clk;
+  logic save_clk;
+
+  srch_icg u_tick_icg (
+    .clk(clk),
+    .en(tick_load),
+    .test_en(scan_en),
+    .gclk(tick_clk)
+  );
+
+  srch_icg u_anchor_icg (
+    .clk(clk),
+    .en(anchor_load),
+    .test_en(scan_en),
+    .gclk(anchor_clk)
+  );
+
+  srch_icg u_run_job_icg (
+    .clk(clk),
+    .en(run_load),
+    .test_en(scan_en),
+    .gclk(run_clk)
+  );
+
+  srch_icg u_engine_icg (
+    .clk(clk),
+    .en(engine_load),
+    .test_en(scan_en),
+    .gclk(engine_clk)
+  );
+
+  srch_icg u_readout_icg (
+    .clk(clk),
+    .en(readout_load),
+    .test_en(scan_en),
+    .gclk(readout_clk)
+  );
+
+  srch_icg u_save_job_icg (
+    .clk(clk),
+    .en(save_load),
+    .test_en(scan_en),
+    .gclk(save_clk)
+  );
+
+  // hold the first tick's anchor
+  always_ff @(posedge tick_clk) begin
+    if (tick_load) begin
+      tick_anchor <= run_wcdma ? slot_anchor : sf_anchor;
+      tick_slot <= slot_number;
+    end
+  end
+
+  // latch the gap anchor, or take it from the queue
+  always_ff @(posedge anchor_clk) begin
+    if (anchor_load) begin
+      if (run_anchor_catch) begin
+        run_anchor <= smp_count_delayed;
+        run_anchor_slot <= slot_number_delayed;
+      end
+      if (take_gap) begin
+        run_anchor_time <= gap_anchor_time[gap_take_index];
+        run_anchor <= gap_anchor_valid[gap_take_index] ? gap_anchor[gap_take_index] : smp_count_delayed;
+        run_anchor_slot <= gap_anchor_valid[gap_take_index] ? gap_anchor_slot[gap_take_index] : slot_number_delayed;
+      end
+    end
+  end
+
+  // take the next job
+  always_ff @(posedge run_clk) begin
+    if (run_load) begin
+      run_job <= take_job;
+      run_resumed <= take_saved;
+      run_resume_phase <= save_phase;
+    end
+  end
+
+  // set up the job and its period
+  always_ff @(posedge engine_clk) begin
+    if (engine_load) begin
+      if (take_saved) begin
+        run_slot0 <= save_slot0;
+        engine_base <= save_base;
+        engine_slot <= save_slot;
+        engine_phase <= save_job.phase;
+      end
+
+      case (engine_state)
+        ENG_SETUP: begin
+          run_lanes <= LANES_PER_CODE[run_job.codes * 6 +: 6];
+          run_step <= BATCH_STEP[run_job.codes * 6 +: 6];
+          if (run_ssc) begin
+            run_entries <= 5'(REPORT_ENTRIES);
+          end else if (run_job.count < 13'(REPORT_ENTRIES)) begin
+            run_entries <= run_job.count[4:0];
+          end else begin
+            run_entries <= 5'(REPORT_ENTRIES);
+          end
+          run_end <= 14'(run_job.region) + 14'(run_job.count);
+          save_end <= 14'(save_job.region) + 14'(save_job.count);
+        end
+
+        // compare with the saved job
+        // The array starts a batch once captured is above its first sample + LANES / G + 2 L + 2.
+        ENG_COMPARE: begin
+          run_span_sum <= 14'(run_job.positions) + 14'(run_lanes) + run_tail;
+          overlap <= save_valid
+                     && ((run_ssc && save_job.kind == TYPE_SSC)
+                         || (14'(run_job.region) < save_end && 14'(save_job.region) < run_end));
+        end
+
+        ENG_CHECK: begin
+          run_span <= run_span_sum > 14'(GATE_LIMIT) ? GATE_LIMIT : run_span_sum[12:0];
+        end
+
+        // take the anchor
+        ENG_ANCHOR: begin
+          if (!run_job.gap) begin
+            engine_anchor <= run_wcdma ? slot_anchor : sf_anchor;
+            engine_slot <= slot_number;
+            run_slot0 <= slot_number;
+          end else begin
+            engine_anchor <= run_anchor;
+            engine_slot <= run_anchor_slot;
+            run_slot0 <= run_anchor_slot;
+          end
+        end
+
+        ENG_TICK: begin
+          engine_anchor <= tick_anchor;
+          engine_slot <= tick_slot;
+        end
+
+        // compute base and phase
+        ENG_BASE: begin
+          engine_low <= 13'(engine_anchor[11:0]) + 13'(run_job.offset[11:0]);
+          engine_slot_difference <= signed'({1'b0, engine_slot}) - signed'({1'b0, run_slot0});
+        end
+
+        ENG_BASE_HIGH: begin
+          engine_sum <= {13'(engine_anchor[23:12]) + 13'(run_job.offset[12]) + 13'(engine_low[12]), engine_low[11:0]};
+        end
+
+        ENG_BASE_WRAP: begin
+          engine_base <= sample_wrap(engine_sum);
+          engine_distance <= engine_slot_difference < 0 ? 4'(engine_slot_difference + 5'sd15) : 4'(engine_slot_difference);
+        end
+
+        ENG_PHASE: begin
+          engine_phase_sum <= 17'(run_job.phase) + 17'(engine_distance) * 17'(SLOT_CHIPS);
+        end
+
+        ENG_PHASE_WRAP: begin
+          engine_phase <= engine_phase_sum >= 17'(FRAME_CHIPS) ? 16'(engine_phase_sum - 17'(FRAME_CHIPS))
+                                                                : engine_phase_sum[15:0];
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // point the readout
+  always_ff @(posedge readout_clk) begin
+    if (readout_load) begin
+      ro_base <= run_job.region;
+      if (engine_state == ENG_LOAD) begin
+        ro_count <= 13'(SSC_CODES);
+      end else begin
+        ro_count <= run_job.count;
+      end
+    end
+  end
+
+  // save the preempted job
+  always_ff @(posedge save_clk) begin
+    if (save_load) begin
+      save_job <= run_job;
+      save_phase <= save_phase_next;
+      save_slot0 <= run_slot0;
+      save_base <= issue_base;
+      save_slot <= issue_slot;
+      save_period <= done_period;
+      save_pos <= done_pos;
+      save_eaddr <= done_eaddr;
+      save_remaining <= done_remaining;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -981,73 +1367,41 @@ module srch_sched #(
       // catch the first tick
       if (engine_state == ENG_IDLE) begin
         tick_seen <= 1'b0;
-      end else if (!tick_seen && (run_wcdma ? slot_tick : sf_tick)) begin
+      end else if (tick_catch) begin
         tick_seen <= 1'b1;
-        tick_anchor <= run_wcdma ? slot_anchor : sf_anchor;
-        tick_slot <= slot_number;
       end
 
       // latch the gap anchor
-      if (run_valid && run_job.gap && !run_anchor_valid && run_hit) begin
+      if (run_anchor_catch) begin
         run_anchor_valid <= 1'b1;
-        run_anchor <= smp_count_delayed;
-        run_anchor_slot <= slot_number_delayed;
       end
 
       case (engine_state)
         ENG_IDLE: begin
           if (take_any) begin
             run_valid <= 1'b1;
-            run_job <= take_job;
-            run_resumed <= take_saved;
             run_rebase <= take_saved && (save_phase == PHASE_LOAD || save_phase == PHASE_UPDATE);
-            run_resume_phase <= save_phase;
             engine_state <= ENG_SETUP;
           end
           if (take_gap) begin
-            run_anchor_time <= gap_anchor_time[gap_take_index];
             run_anchor_valid <= gap_anchor_valid[gap_take_index]
                                 || (gap_hit[gap_take_index] && gap_settle[gap_take_index] != 2'd0);
-            run_anchor <= gap_anchor_valid[gap_take_index] ? gap_anchor[gap_take_index] : smp_count_delayed;
-            run_anchor_slot <= gap_anchor_valid[gap_take_index] ? gap_anchor_slot[gap_take_index] : slot_number_delayed;
             preempt_cycles <= gap_wait[gap_take_index];
           end
           if (take_saved) begin
             save_valid <= 1'b0;
-            run_slot0 <= save_slot0;
-            engine_base <= save_base;
-            engine_slot <= save_slot;
-            engine_phase <= save_job.phase;
           end
         end
 
         ENG_SETUP: begin
-          run_lanes <= LANES_PER_CODE[run_job.codes * 6 +: 6];
-          run_step <= BATCH_STEP[run_job.codes * 6 +: 6];
-          if (run_ssc) begin
-            run_entries <= 5'(REPORT_ENTRIES);
-          end else if (run_job.count < 13'(REPORT_ENTRIES)) begin
-            run_entries <= run_job.count[4:0];
-          end else begin
-            run_entries <= 5'(REPORT_ENTRIES);
-          end
-          run_end <= 14'(run_job.region) + 14'(run_job.count);
-          save_end <= 14'(save_job.region) + 14'(save_job.count);
           engine_state <= ENG_COMPARE;
         end
 
-        // compare with the saved job
-        // The array starts a batch once captured is above its first sample + LANES / G + 2 L + 2.
         ENG_COMPARE: begin
-          run_span_sum <= 14'(run_job.positions) + 14'(run_lanes) + run_tail;
-          overlap <= save_valid
-                     && ((run_ssc && save_job.kind == TYPE_SSC)
-                         || (14'(run_job.region) < save_end && 14'(save_job.region) < run_end));
           engine_state <= ENG_CHECK;
         end
 
         ENG_CHECK: begin
-          run_span <= run_span_sum > 14'(GATE_LIMIT) ? GATE_LIMIT : run_span_sum[12:0];
           if (overlap) begin
             engine_state <= ENG_FAIL;
           end else if (run_resumed) begin
@@ -1067,15 +1421,7 @@ module srch_sched #(
 
         // take the anchor
         ENG_ANCHOR: begin
-          if (!run_job.gap) begin
-            engine_anchor <= run_wcdma ? slot_anchor : sf_anchor;
-            engine_slot <= slot_number;
-            run_slot0 <= slot_number;
-            engine_state <= ENG_BASE;
-          end else if (run_anchor_valid) begin
-            engine_anchor <= run_anchor;
-            engine_slot <= run_anchor_slot;
-            run_slot0 <= run_anchor_slot;
+          if (anchor_take) begin
             engine_state <= ENG_BASE;
           end
         end
@@ -1086,8 +1432,6 @@ module srch_sched #(
             save_phase_next <= PHASE_BATCHES;
             engine_state <= ENG_SAVE;
           end else if (tick_seen) begin
-            engine_anchor <= tick_anchor;
-            engine_slot <= tick_slot;
             run_rebase <= 1'b0;
             engine_state <= ENG_BASE;
           end
@@ -1095,30 +1439,22 @@ module srch_sched #(
 
         // compute base and phase
         ENG_BASE: begin
-          engine_low <= 13'(engine_anchor[11:0]) + 13'(run_job.offset[11:0]);
-          engine_slot_difference <= signed'({1'b0, engine_slot}) - signed'({1'b0, run_slot0});
           engine_state <= ENG_BASE_HIGH;
         end
 
         ENG_BASE_HIGH: begin
-          engine_sum <= {13'(engine_anchor[23:12]) + 13'(run_job.offset[12]) + 13'(engine_low[12]), engine_low[11:0]};
           engine_state <= ENG_BASE_WRAP;
         end
 
         ENG_BASE_WRAP: begin
-          engine_base <= sample_wrap(engine_sum);
-          engine_distance <= engine_slot_difference < 0 ? 4'(engine_slot_difference + 5'sd15) : 4'(engine_slot_difference);
           engine_state <= ENG_PHASE;
         end
 
         ENG_PHASE: begin
-          engine_phase_sum <= 17'(run_job.phase) + 17'(engine_distance) * 17'(SLOT_CHIPS);
           engine_state <= ENG_PHASE_WRAP;
         end
 
         ENG_PHASE_WRAP: begin
-          engine_phase <= engine_phase_sum >= 17'(FRAME_CHIPS) ? 16'(engine_phase_sum - 17'(FRAME_CHIPS))
-                                                                : engine_phase_sum[15:0];
           engine_state <= ENG_GO;
         end
 
@@ -1176,8 +1512,6 @@ module srch_sched #(
         // load the group decoder
         ENG_LOAD: begin
           ro_start <= 1'b1;
-          ro_base <= run_job.region;
-          ro_count <= 13'(SSC_CODES);
           loading <= 1'b1;
           engine_state <= ENG_LOAD_WAIT;
         end
@@ -1250,8 +1584,6 @@ module srch_sched #(
             hro_start <= 1'b1;
           end else begin
             ro_start <= 1'b1;
-            ro_base <= run_job.region;
-            ro_count <= run_job.count;
           end
           streaming <= 1'b1;
           stream_hypotheses <= run_ssc;
@@ -1302,15 +1634,6 @@ module srch_sched #(
 
         ENG_SAVE: begin
           save_valid <= 1'b1;
-          save_job <= run_job;
-          save_phase <= save_phase_next;
-          save_slot0 <= run_slot0;
-          save_base <= issue_base;
-          save_slot <= issue_slot;
-          save_period <= done_period;
-          save_pos <= done_pos;
-          save_eaddr <= done_eaddr;
-          save_remaining <= done_remaining;
           run_valid <= 1'b0;
           engine_state <= ENG_IDLE;
         end
@@ -1392,6 +1715,28 @@ module srch_sched #(
     end
   end
 
+  // gate the issue registers
+  // A batch takes a few cycles to issue and then waits for the array, so the registers below
+  // load only in those cycles.
+  logic issue_go;
+  logic issue_write;
+  logic issue_clk;
+
+  assign issue_go = issue_state == ISS_LOW && !flags_full && (!issue_gate || (gate_settle == 2'd3 && gate_open));
+  assign issue_write = rst_n && !issue_halt
+                       && (issue_load
+                           || (!issue_advance
+                               && (issue_go || (issue_state == ISS_OFFER && bat_ready)
+                                   || issue_state inside {ISS_HIGH, ISS_WRAP, ISS_PERIOD_LOW, ISS_PERIOD_HIGH,
+                                                          ISS_PERIOD_WRAP})));
+
+  srch_icg u_issue_icg (
+    .clk(clk),
+    .en(issue_write),
+    .test_en(scan_en),
+    .gclk(issue_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_state <= ISS_OFF;
@@ -1402,14 +1747,6 @@ module srch_sched #(
       issue_state <= ISS_OFF;
       bat_valid <= 1'b0;
     end else if (issue_load) begin
-      issue_period <= done_period;
-      issue_pos <= done_pos;
-      issue_eaddr <= done_eaddr;
-      issue_remaining <= done_remaining;
-      issue_first <= done_pos == '0;
-      issue_base <= engine_base;
-      issue_slot <= engine_slot;
-      issue_phase <= engine_phase;
       issue_gate <= 1'b1;
       gate_settle <= '0;
       issue_state <= issue_start ? ISS_LOW : ISS_OFF;
@@ -1420,35 +1757,19 @@ module srch_sched #(
         gate_settle <= gate_settle + 2'd1;
       end
       case (issue_state)
-        // add the first sample in halves
         ISS_LOW: begin
-          if (!flags_full && (!issue_gate || (gate_settle == 2'd3 && gate_open))) begin
+          if (issue_go) begin
             issue_gate <= 1'b0;
-            issue_low <= 13'(issue_base[11:0]) + 13'(issue_addend[11:0]);
-            issue_addend_high <= issue_addend[13:12];
-            issue_npos <= issue_remaining < 13'(run_lanes) ? issue_remaining[5:0] : run_lanes;
-            issue_last <= issue_remaining <= 13'(run_lanes);
             issue_state <= ISS_HIGH;
           end
         end
 
         ISS_HIGH: begin
-          issue_sum <= {13'(issue_base[23:12]) + 13'(issue_addend_high) + 13'(issue_low[12]), issue_low[11:0]};
           issue_state <= ISS_WRAP;
         end
 
         ISS_WRAP: begin
           bat_valid <= 1'b1;
-          bat_first <= sample_wrap(issue_sum);
-          bat_type <= run_job.kind;
-          bat_codes <= run_job.codes;
-          bat_code_first <= run_job.code_first;
-          bat_group <= run_job.group;
-          bat_phase <= issue_phase;
-          bat_shift <= run_job.shift;
-          bat_npos <= issue_npos;
-          bat_eaddr <= issue_eaddr;
-          bat_add <= issue_period != '0 && !run_ssc;
           issue_state <= ISS_OFFER;
         end
 
@@ -1456,39 +1777,22 @@ module srch_sched #(
           if (bat_ready) begin
             bat_valid <= 1'b0;
             if (issue_last) begin
-              issue_period <= issue_period + 8'd1;
-              issue_pos <= '0;
-              issue_eaddr <= run_job.region;
-              issue_remaining <= run_job.positions;
-              issue_first <= 1'b1;
               issue_state <= (run_ssc || issue_period + 8'd1 == run_job.periods) ? ISS_OFF : ISS_PERIOD_LOW;
             end else begin
-              issue_pos <= issue_pos + 13'(run_lanes);
-              issue_eaddr <= issue_eaddr + 13'(run_step);
-              issue_remaining <= issue_remaining - 13'(run_lanes);
-              issue_first <= 1'b0;
               issue_state <= ISS_LOW;
             end
           end
         end
 
-        // advance to the next period
         ISS_PERIOD_LOW: begin
-          issue_low <= 13'(issue_base[11:0]) + 13'(issue_addend[11:0]);
-          issue_addend_high <= issue_addend[13:12];
-          issue_phase_sum <= 17'(issue_phase) + 17'(SLOT_CHIPS);
           issue_state <= ISS_PERIOD_HIGH;
         end
 
         ISS_PERIOD_HIGH: begin
-          issue_sum <= {13'(issue_base[23:12]) + 13'(issue_addend_high) + 13'(issue_low[12]), issue_low[11:0]};
           issue_state <= ISS_PERIOD_WRAP;
         end
 
         ISS_PERIOD_WRAP: begin
-          issue_base <= sample_wrap(issue_sum);
-          issue_phase <= issue_phase_sum >= 17'(FRAME_CHIPS) ? 16'(issue_phase_sum - 17'(FRAME_CHIPS)) : issue_phase_sum[15:0];
-          issue_slot <= issue_slot == 4'(SLOTS_PER_FRAME - 1) ? 4'd0 : issue_slot + 4'd1;
           issue_gate <= 1'b1;
           gate_settle <= '0;
           issue_state <= ISS_LOW;
@@ -1498,6 +1802,82 @@ module srch_sched #(
           issue_state <= ISS_OFF;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (issue_write) begin
+      if (issue_load) begin
+        issue_period <= done_period;
+        issue_pos <= done_pos;
+        issue_eaddr <= done_eaddr;
+        issue_remaining <= done_remaining;
+        issue_first <= done_pos == '0;
+        issue_base <= engine_base;
+        issue_slot <= engine_slot;
+        issue_phase <= engine_phase;
+      end else begin
+        case (issue_state)
+          // add the first sample in halves
+          ISS_LOW: begin
+            issue_low <= 13'(issue_base[11:0]) + 13'(issue_addend[11:0]);
+            issue_addend_high <= issue_addend[13:12];
+            issue_npos <= issue_remaining < 13'(run_lanes) ? issue_remaining[5:0] : run_lanes;
+            issue_last <= issue_remaining <= 13'(run_lanes);
+          end
+
+          ISS_HIGH: begin
+            issue_sum <= {13'(issue_base[23:12]) + 13'(issue_addend_high) + 13'(issue_low[12]), issue_low[11:0]};
+          end
+
+          ISS_WRAP: begin
+            bat_first <= sample_wrap(issue_sum);
+            bat_type <= run_job.kind;
+            bat_codes <= run_job.codes;
+            bat_code_first <= run_job.code_first;
+            bat_group <= run_job.group;
+            bat_phase <= issue_phase;
+            bat_shift <= run_job.shift;
+            bat_npos <= issue_npos;
+            bat_eaddr <= issue_eaddr;
+            bat_add <= issue_period != '0 && !run_ssc;
+          end
+
+          ISS_OFFER: begin
+            if (issue_last) begin
+              issue_period <= issue_period + 8'd1;
+              issue_pos <= '0;
+              issue_eaddr <= run_job.region;
+              issue_remaining <= run_job.positions;
+              issue_first <= 1'b1;
+            end else begin
+              issue_pos <= issue_pos + 13'(run_lanes);
+              issue_eaddr <= issue_eaddr + 13'(run_step);
+              issue_remaining <= issue_remaining - 13'(run_lanes);
+              issue_first <= 1'b0;
+            end
+          end
+
+          // advance to the next period
+          ISS_PERIOD_LOW: begin
+            issue_low <= 13'(issue_base[11:0]) + 13'(issue_addend[11:0]);
+            issue_addend_high <= issue_addend[13:12];
+            issue_phase_sum <= 17'(issue_phase) + 17'(SLOT_CHIPS);
+          end
+
+          ISS_PERIOD_HIGH: begin
+            issue_sum <= {13'(issue_base[23:12]) + 13'(issue_addend_high) + 13'(issue_low[12]), issue_low[11:0]};
+          end
+
+          ISS_PERIOD_WRAP: begin
+            issue_base <= sample_wrap(issue_sum);
+            issue_phase <= issue_phase_sum >= 17'(FRAME_CHIPS) ? 16'(issue_phase_sum - 17'(FRAME_CHIPS)) : issue_phase_sum[15:0];
+            issue_slot <= issue_slot == 4'(SLOTS_PER_FRAME - 1) ? 4'd0 : issue_slot + 4'd1;
+          end
+
+          default: ;
+        endcase
+      end
     end
   end
 
@@ -1560,17 +1940,9 @@ module srch_sched #(
       if (bat_done) begin
         flag_done <= flag_done + 3'd1;
         if (done_last) begin
-          done_period <= done_period + 8'd1;
-          done_pos <= '0;
-          done_eaddr <= run_job.region;
-          done_remaining <= run_job.positions;
           if (run_ssc || done_period + 8'd1 == run_job.periods) begin
             stage_done <= 1'b1;
           end
-        end else begin
-          done_pos <= done_pos + 13'(run_lanes);
-          done_eaddr <= done_eaddr + 13'(run_step);
-          done_remaining <= done_remaining - 13'(run_lanes);
         end
       end
 
@@ -1585,6 +1957,38 @@ module srch_sched #(
       end
       if (take_any) begin
         stage_done <= 1'b0;
+      end
+    end
+  end
+
+  // gate the done cursor
+  logic done_load;
+  logic done_clk;
+
+  assign done_load = rst_n && (bat_done || take_any);
+
+  srch_icg u_done_icg (
+    .clk(clk),
+    .en(done_load),
+    .test_en(scan_en),
+    .gclk(done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    if (done_load) begin
+      if (bat_done) begin
+        if (done_last) begin
+          done_period <= done_period + 8'd1;
+          done_pos <= '0;
+          done_eaddr <= run_job.region;
+          done_remaining <= run_job.positions;
+        end else begin
+          done_pos <= done_pos + 13'(run_lanes);
+          done_eaddr <= done_eaddr + 13'(run_step);
+          done_remaining <= done_remaining - 13'(run_lanes);
+        end
+      end
+      if (take_any) begin
         done_period <= take_saved ? save_period : '0;
         done_pos <= take_saved ? save_pos : '0;
         done_eaddr <= take_saved ? save_eaddr : take_job.region;

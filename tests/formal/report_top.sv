@@ -11,7 +11,7 @@ module report_top (
 );
 
   srch_report u_report (
-    .clk, .rst_n, .rq_valid, .rq_ready(), .rq_header, .pk_sel(), .pk_value, .pk_index,
+    .clk, .scan_en(1'b0), .rst_n, .rq_valid, .rq_ready(), .rq_header, .pk_sel(), .pk_value, .pk_index,
     .rq_done(), .q_words(), .q_reports(), .rpt_valid(), .rpt_ready, .rpt_data(), .rpt_last()
   );
 

@@ -32,8 +32,8 @@ BROKEN = {
         "proof": "sched_phase",
         "file": "rtl/srch_sched.sv",
         "about": "issue_phase steps while a batch is offered, which the mutant would pass on",
-        "old": "        ISS_OFFER: begin\n          if (bat_ready) begin\n",
-        "new": "        ISS_OFFER: begin\n          issue_phase <= issue_phase + 16'd1;\n          if (bat_ready) begin\n",
+        "old": "  always_ff @(posedge issue_clk) begin\n    if (issue_write) begin\n",
+        "new": "  always_ff @(posedge issue_clk) begin\n    if (issue_state == ISS_OFFER) begin\n      issue_phase <= issue_phase + 16'd1;\n    end\n    if (issue_write) begin\n",
     },
     "sched_command_midamble_end": {
         "proof": "sched_command",

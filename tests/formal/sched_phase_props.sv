@@ -18,6 +18,7 @@ module sched_phase_props (
   input logic        issue_halt,
   input logic        issue_load,
   input logic        issue_advance,
+  input logic        issue_write,
   input logic        issue_off,
   input logic        issue_offer,
   input logic        issue_busy,
@@ -65,12 +66,12 @@ module sched_phase_props (
   end
 
   // copy the mutant's bat_phase
-  // The mutant loads issue_phase in every cycle that reaches the issue case, so reset, halt,
-  // load and advance hold the copy, in the scheduler's own order.
+  // The mutant loads issue_phase in every cycle in which the issue registers' clock gate opens
+  // for the issue case, so the copy takes the scheduler's own enable without issue_load.
   logic [15:0] mutant_phase;
 
   always_ff @(posedge clk) begin
-    if (rst_n && !issue_halt && !issue_load && !issue_advance) begin
+    if (issue_write && !issue_load) begin
       mutant_phase <= issue_phase;
     end
   end
@@ -165,6 +166,7 @@ bind srch_sched sched_phase_props props (
   .issue_halt(issue_halt),
   .issue_load(issue_load),
   .issue_advance(issue_advance),
+  .issue_write(issue_write),
   .issue_off(issue_state == ISS_OFF),
   .issue_offer(issue_state == ISS_OFFER),
   .issue_busy(issue_state inside {ISS_HIGH, ISS_WRAP, ISS_OFFER}),

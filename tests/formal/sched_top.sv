@@ -38,7 +38,7 @@ module sched_top (
 );
 
   srch_sched u_sched (
-    .clk, .rst_n, .captured, .smp_count, .tmr_now, .tmr_new, .slot_tick, .sf_tick,
+    .clk, .scan_en(1'b0), .rst_n, .captured, .smp_count, .tmr_now, .tmr_new, .slot_tick, .sf_tick,
     .slot_anchor, .sf_anchor, .slot_number,
     .job_valid, .job_ready(), .job_data, .job_last,
     .bat_valid(), .bat_ready, .bat_first(), .bat_type(), .bat_codes(), .bat_code_first(),
