@@ -514,7 +514,195 @@ Scan and clock gating
 
 Full scan uses four chains: chains 0 to 2 on clk_core and chain 3 on clk_cfg, so no chain crosses domains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. scan_en gets its own buffer tree. In scan mode the reset synchronizers pass their pins through, so the tester controls the resets.
 
-Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on scan_en. They sit at the lane groups, the window, the sorter and the group decoder, each enabled from registers while its unit works, and at the write-data registers of the ring and energy memories, one gate per SRAM.
+Clock gates are srch_icg instances on sg13g2_slgcp_1 with the test enable on scan_en, so every gated register shifts in scan mode. Seventeen gates sit at the lane groups, the window, the sorter and the group decoder, each enabled from registers while its unit works, and at the write-data registers of the ring and energy memories, one gate per SRAM. The banks of registers that hold their value have a gate each (Clock gating).
+
+Clock gating
+------------
+
+A register that is clocked in every cycle draws about 4.85 uW at the typical corner in the workload, whether its data moves or not, and its share of a drive-4 leaf buffer adds about 1.2 uW (release 1.2's sign-off: 953 leaf buffers of about 9.6 uW, eight registers each). Behind a closed gate the same register draws about 0.02 uW, and a gate cell about 2 uW. Release 2.0 therefore gives every bank of registers that loads under one condition a gate of its own, enabled by exactly that condition. The condition is named once and used both at the gate and in the registers' own if, so a register loads in the same cycles as before whether its gate is open or not. Read registers behind the SRAMs, pipelines, counters and state registers load in every cycle and stay on the free clock.
+
+Each gate stands at its bank's clock root. The tree step places it at the centre of the registers that it clocks before the tree is built, and the tree below it is its own, so a closed gate also stops the bank's leaf buffers. The nets into and out of every gate lie above the leaf buffers and carry the clock rule on Metal4 and Metal5 (End-of-life set-up).
+
+A bank is gated when its registers repay the gate. The saving of a bank of n registers with enable duty d is about n x 6.05 x (1 - d) uW against the gate's 2 uW, so every bank of 8 registers or more with a duty under 50% repays it. Banks under 8 registers are left free, as are small registers with a synchronous reset, whose enable would need the reset as well.
+
+The enable reaches the gate's latch while the clock is low. The gate is clocked ahead of its bank by the bank's leaf buffer, about 0.3 to 0.5 ns, so an enable path has that much less time than a path into the bank. Every enable is a function of registers, and none comes from SRAM data.
+
+.. list-table:: Clock gates of the holding banks
+   :header-rows: 1
+
+   * - Gates
+     - Bank
+     - Registers
+     - Enable
+     - Expected duty
+   * - u_sched.u_beat0_icg, u_beat1_icg, u_beat2_icg
+     - descriptor beats 0 to 2 with the decoded fields
+     - 62, 48, 82
+     - the beat is taken from the job port
+     - one cycle a descriptor
+   * - u_sched.g_normal_job[0..3].u_normal_job_icg
+     - one normal-queue entry each
+     - 4 x 109
+     - a push into that entry
+     - one cycle a queued job
+   * - u_sched.g_gap_job[0..1].u_gap_job_icg
+     - one gap-queue entry each, with its window and anchor time
+     - 2 x 169
+     - an insert into that entry
+     - one cycle a gap job
+   * - u_sched.g_gap_job[0..1].u_gap_anchor_icg
+     - the entry's anchor and slot
+     - 2 x 28
+     - reset, or the anchor time passes while queued
+     - once a gap job
+   * - u_sched.g_fifo_data[0..7].u_fifo_data_icg
+     - one report FIFO entry each
+     - 8 x 20
+     - a push into that entry
+     - one cycle a report
+   * - u_sched.u_rq_header_icg
+     - report header
+     - 64
+     - reset, or the report request starts with the FIFO not empty
+     - one cycle a report
+   * - u_sched.u_dropped_count_icg
+     - dropped-report count
+     - 16
+     - reset, or a report is dropped
+     - none in the workload
+   * - u_sched.u_engine_request_icg
+     - the engine's FIFO request
+     - 29
+     - reset, or a request is raised
+     - a few cycles a job
+   * - u_sched.u_tick_icg, u_anchor_icg
+     - tick anchor; run anchor and its slot and time
+     - 28, 48
+     - reset, or the run's first tick; reset, or an anchor is caught or a gap job taken
+     - once a run
+   * - u_sched.u_run_job_icg
+     - the running job and its resume state
+     - 112
+     - reset, or a job is taken
+     - once a job
+   * - u_sched.u_engine_icg
+     - the engine's run set-up, anchors and phase sums
+     - 209
+     - the set-up states, an anchor or tick taken, or a saved job resumed
+     - about ten cycles a job
+   * - u_sched.u_readout_icg
+     - readout base and count
+     - 26
+     - the readout starts
+     - once a readout
+   * - u_sched.u_save_job_icg
+     - the preempted job's saved state
+     - 190
+     - the engine saves a job
+     - once a preemption
+   * - u_sched.u_issue_icg
+     - the batch issue state and the offered batch
+     - 240
+     - a batch is loaded, offered and taken, or the issue steps its period
+     - about four cycles a batch, 0.1 to 0.3%
+   * - u_sched.u_done_icg
+     - the batch-done counters
+     - 47
+     - reset, a batch is done or a job taken
+     - once a batch
+   * - u_report.u_memory_data_icg
+     - write data of the measurement queue
+     - 64
+     - a header or entry is copied
+     - one cycle a report word
+   * - u_report.u_port_icg, g_spare[0..3].u_spare_icg
+     - the report port's beat; the four prefetch entries
+     - 65, 4 x 65
+     - reset, or a beat arrives or a send shifts; a beat into that entry, or a send
+     - one cycle a report beat
+   * - u_capture.u_slot_icg, u_sf_icg
+     - slot anchor and number; subframe anchor
+     - 28, 24
+     - reset, or the slot or subframe edge
+     - once a slot or subframe
+   * - u_capture.g_pack[0..2].u_pack_icg, u_word_icg
+     - the three packed samples of a ring word; its bank and address
+     - 3 x 16, 12
+     - a sample into that slot; the fourth sample of a word
+     - 1.7% (one sample in 15 cycles, a quarter of them each)
+   * - u_code.u_batch_icg, u_key_icg, u_kept_icg, u_frame_icg
+     - batch code range; scrambling key; kept chips and index; frame index
+     - 11, 22, 32, 16
+     - a batch loaded; a scrambling start; a keep; a recall, finish or advance
+     - once a batch or less
+   * - u_code.g_queue[0..2].u_queue_icg
+     - the code-table word queue
+     - 3 x 32
+     - a push into that slot, or a pop
+     - table batches only, none in the workload
+   * - u_code.u_chips_icg
+     - the chips of the batch's codes
+     - 64
+     - reset, a direct load, or the code generator advances
+     - 8% (the chips of the batches that run)
+   * - u_code.u_x/u_y.u_jump_icg, u_run_icg, u_kept_icg
+     - each scrambling generator's jump, run and kept states
+     - 2 x 34, 2 x 18, 2 x 18
+     - reset, a start or jump; a recall, restore or advance; a keep
+     - under 0.1%
+   * - u_cfg.u_access_icg, u_response_icg
+     - the core side's access and response
+     - 44, 32
+     - reset, or an access accepted; reset, or a response loaded
+     - one cycle an access
+   * - u_cfg.u_write_icg, u_read_icg (clk_cfg)
+     - the slave's write data and strobes; read data
+     - 36, 32
+     - reset, or a write taken; reset, or read data loaded
+     - one clk_cfg cycle an access
+   * - u_array.u_command_icg, u_run_icg, u_drain_icg, u_hold_icg
+     - next batch command; running batch; drain counters; energy hold
+     - 84, 41, 24, 50
+     - a batch accepted; a batch armed; a batch's last chip; draining
+     - 0.03%, 0.03%, 0.03%, 0.7%
+
+In all, 64 gates clock 3,416 registers, 2,191 of them in the scheduler. With duties under 1% the expected saving is about 3,416 x 6.05 x 0.99 - 64 x 2 = 20.3 mW of the 41.5 mW of release 1.2, which would leave about 21 mW of standard-cell power. The measured figures and duties are in the release's power record.
+
+Power
+-----
+
+The kit's SRAM Liberty gives each macro about 1 uW in the workload. Each macro's datasheet gives its typical energy per access and leakage instead, and the sign-off's power configuration carries these estimates (macro_mw). The accesses are counted from the sign-off's activity in the workload, as the cycles in which A_MEN is high, and the busiest instance of each macro type gives the figure for every instance of that type, so that IR drop and current density are judged at the higher load. The figures below are estimates from the datasheets, not from a power model of the macro.
+
+.. list-table:: SRAM power in the workload (release 1.2 activity)
+   :header-rows: 1
+
+   * - Macro
+     - Energy per access
+     - Busiest instance
+     - Accesses
+     - Estimate
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 91.42 pJ
+     - u_capture.u_ring1
+     - 2.58 M/s
+     - 0.236 mW
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 55.14 pJ
+     - u_groups.u_hyp0
+     - 0.64 M/s
+     - 0.036 mW
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 37.73 pJ
+     - u_code.u_table
+     - 0.23 M/s
+     - 0.009 mW
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 72.56 pJ
+     - u_report.u_queue
+     - 0.008 M/s
+     - 0.001 mW
+
+The ten macros draw about 0.78 mW by their own counts, and 1.50 mW as configured. ``make sram-power`` writes the configuration from a sign-off's activity.
 
 Spare cells
 -----------
