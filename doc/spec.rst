@@ -525,7 +525,7 @@ Each gate stands at its bank's clock root. The tree step places it at the centre
 
 A bank is gated when its registers repay the gate. The saving of a bank of n registers with enable duty d is about n x 6.05 x (1 - d) uW against the gate's 2 uW, so every bank of 8 registers or more with a duty under 50% repays it. Banks under 8 registers are left free, as are small registers with a synchronous reset, whose enable would need the reset as well.
 
-The enable reaches the gate's latch while the clock is low. The gate is clocked ahead of its bank by the bank's leaf buffer, about 0.3 to 0.5 ns, so an enable path has that much less time than a path into the bank. Every enable is a function of registers, and none comes from SRAM data.
+The enable reaches the gate's latch while the clock is low. The gate is clocked ahead of its bank by the bank's leaf buffer, about 0.3 to 0.5 ns, so an enable path has that much less time than a path into the bank, and the sign-off's clock-gating checks time it at every corner. No enable comes from SRAM data. Most come from registers of the gate's own clock, with three kinds of exception that keep the timing of the load condition they replace. The report port's gates take rpt_ready from its input port, within the port's 3.9 ns budget. The configuration unit's gates on clk_cfg take the core side's acknowledge and busy registers, and its access gate on clk_core takes the slave's request registers, each a path between the related clocks that is timed as one clk_core period. The write gate on clk_cfg also takes cfg_awvalid and cfg_wvalid from their ports. Several enables in the code unit and the scheduler cross units (cg_load, the engine's grant) and are the longest.
 
 .. list-table:: Clock gates of the holding banks
    :header-rows: 1
@@ -553,7 +553,7 @@ The enable reaches the gate's latch while the clock is low. The gate is clocked 
    * - u_sched.g_gap_job[0..1].u_gap_anchor_icg
      - the entry's anchor and slot
      - 2 x 28
-     - reset, or the anchor time passes while queued
+     - the anchor time passes while queued, out of reset
      - once a gap job
    * - u_sched.g_fifo_data[0..7].u_fifo_data_icg
      - one report FIFO entry each
@@ -563,27 +563,27 @@ The enable reaches the gate's latch while the clock is low. The gate is clocked 
    * - u_sched.u_rq_header_icg
      - report header
      - 64
-     - reset, or the report request starts with the FIFO not empty
+     - the report request starts with the FIFO not empty, out of reset
      - one cycle a report
    * - u_sched.u_dropped_count_icg
      - dropped-report count
      - 16
-     - reset, or a report is dropped
+     - a report is dropped, out of reset
      - none in the workload
    * - u_sched.u_engine_request_icg
      - the engine's FIFO request
      - 29
-     - reset, or a request is raised
+     - a request is raised, out of reset
      - a few cycles a job
    * - u_sched.u_tick_icg, u_anchor_icg
      - tick anchor; run anchor and its slot and time
      - 28, 48
-     - reset, or the run's first tick; reset, or an anchor is caught or a gap job taken
+     - the run's first tick; an anchor is caught or a gap job taken (both out of reset)
      - once a run
    * - u_sched.u_run_job_icg
      - the running job and its resume state
      - 112
-     - reset, or a job is taken
+     - a job is taken, out of reset
      - once a job
    * - u_sched.u_engine_icg
      - the engine's run set-up, anchors and phase sums
@@ -608,7 +608,7 @@ The enable reaches the gate's latch while the clock is low. The gate is clocked 
    * - u_sched.u_done_icg
      - the batch-done counters
      - 47
-     - reset, a batch is done or a job taken
+     - a batch is done or a job taken, out of reset
      - once a batch
    * - u_report.u_memory_data_icg
      - write data of the measurement queue
@@ -666,7 +666,7 @@ The enable reaches the gate's latch while the clock is low. The gate is clocked 
      - a batch accepted; a batch armed; a batch's last chip; draining
      - 0.03%, 0.03%, 0.03%, 0.7%
 
-In all, 64 gates clock 3,416 registers, 2,191 of them in the scheduler. With duties under 1% the expected saving is about 3,416 x 6.05 x 0.99 - 64 x 2 = 20.3 mW of the 41.5 mW of release 1.2, which would leave about 21 mW of standard-cell power. The measured figures and duties are in the release's power record.
+In all, 64 gates clock 3,416 registers in the RTL, 2,191 of them in the scheduler. About 60 of them hold constants (28 bits of rq_header, 14 of beat0, 16 of memory_data_in) and are removed by synthesis. With duties under 1% for most banks (8% for the code chips, 1.7% for the capture packing) the expected saving is about 3,356 x 6.05 x 0.99 - 64 x 2 = 20 mW of the 41.5 mW of release 1.2, which would leave about 21 mW of standard-cell power. The measured figures and duties are in the release's power record.
 
 Power
 -----

@@ -20,6 +20,20 @@ proc count_violations {} {
   list $setup $hold $limits
 }
 
+# Count the data pins over a slew on the extracted wires
+# The constraints' limit is set again afterwards.
+proc count_slew_pins {limit pattern} {
+  set_max_transition $limit [current_design]
+  set file $::report_dir/eco_slew_check.txt
+  report_check_types -max_slew -violators > $file
+  set report [open $file]
+  set count [regexp -all -line $pattern [read $report]]
+  close $report
+  source [flow_env EOL_DIR]/transition.tcl
+  set_max_transition $eol_data_transition [current_design]
+  return $count
+}
+
 # Give each clock net over its slew limit a stronger driver
 # Repair leaves clock nets alone, and a few upper nets of routed run 4 came
 # out at 0.40 ns against 0.3 ns. Clock pins must also stay within 150 ps at
@@ -84,19 +98,22 @@ proc repair_and_route {margin} {
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 lassign [count_violations] setup_before hold_before limits_before
+set slew_before [count_slew_pins 0.45 {^\S+\s+0\.45\s.*VIOLATED}]
 set group_before [report_skew_groups $report_dir/eco_skew_groups_before.txt 0.2]
 report_slacks $report_dir/eco_before.txt
 set insertion_before [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
-log_step [format "before the ECO: setup %.3f ns, hold %.3f ns, %d limit violations, insertion difference %.3f ns" \
-  $setup_before $hold_before $limits_before $insertion_before]
+log_step [format "before the ECO: setup %.3f ns, hold %.3f ns, %d limit violations, %d data pins over 0.45 ns, insertion difference %.3f ns" \
+  $setup_before $hold_before $limits_before $slew_before $insertion_before]
 
 # Repair what is left
 # Sign-off times the slow corner with the extraction rules' maximum RC, about
 # 12% over the nominal RC read here, and found 0.21 ns less setup slack than
 # this stage on routed run 3. Setup is repaired with that much margin.
 set setup_margin 0.25
-if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $group_before > 0.12
-    || abs($insertion_before) > 0.05} {
+# A pin over 0.45 ns here can pass 0.6 ns at sign-off, as one of the first
+# gated layout did (0.627 ns), so it also starts the repair.
+if {$setup_before < $setup_margin || $hold_before < 0 || $limits_before > 0 || $slew_before > 0
+    || $group_before > 0.12 || abs($insertion_before) > 0.05} {
   remove_fillers
   global_route -start_incremental
   # Sign-off's slow corner reads 12% more RC than this extraction, and left

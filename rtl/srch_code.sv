@@ -107,7 +107,7 @@ module srch_code (
   logic [4:0]  word_shift;
   logic [31:0] stream_mask;
   logic [31:0] word_chips;
-  logic [31:0] queue [3];
+  logic [2:0][31:0] queue;
   logic [2:0]  queue_load;
   logic [1:0]  queue_count;
   logic [31:0] table_chips;

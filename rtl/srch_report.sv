@@ -57,7 +57,7 @@ module srch_report
   logic                port_load;
   logic                port_clk;
   logic [PREFETCH-2:0] spare_load;
-  logic [63:0]         spare [PREFETCH-1];
+  logic [PREFETCH-2:0][63:0] spare;
   logic [PREFETCH-2:0] spare_last;
   logic [63:0]         behind [PREFETCH-1];
   logic [PREFETCH-2:0] behind_last;

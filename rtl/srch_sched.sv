@@ -470,7 +470,7 @@ module srch_sched #(
   assign desc_job.region = desc_region;
 
   // keep the normal queue
-  job_t normal_job [NORMAL_DEPTH];
+  job_t [NORMAL_DEPTH-1:0] normal_job;
   logic [1:0] normal_head;
   logic normal_push;
   logic take_normal;
@@ -512,13 +512,13 @@ module srch_sched #(
   end
 
   // keep the gap queue
-  job_t gap_job [GAP_DEPTH];
-  logic [19:0] gap_win_start [GAP_DEPTH];
-  logic [19:0] gap_win_end [GAP_DEPTH];
-  logic [19:0] gap_anchor_time [GAP_DEPTH];
+  job_t [GAP_DEPTH-1:0] gap_job;
+  logic [GAP_DEPTH-1:0][19:0] gap_win_start;
+  logic [GAP_DEPTH-1:0][19:0] gap_win_end;
+  logic [GAP_DEPTH-1:0][19:0] gap_anchor_time;
   logic gap_anchor_valid [GAP_DEPTH];
-  logic [23:0] gap_anchor [GAP_DEPTH];
-  logic [3:0] gap_anchor_slot [GAP_DEPTH];
+  logic [GAP_DEPTH-1:0][23:0] gap_anchor;
+  logic [GAP_DEPTH-1:0][3:0] gap_anchor_slot;
   logic gap_younger [GAP_DEPTH];
   logic [20:0] gap_since_start [GAP_DEPTH];
   logic [20:0] gap_since_end [GAP_DEPTH];
@@ -705,7 +705,7 @@ module srch_sched #(
   logic others_allowed;
   logic fifo_push;
   report_t fifo_entry;
-  report_t fifo_data [FIFO_DEPTH];
+  report_t [FIFO_DEPTH-1:0] fifo_data;
   logic [3:0] fifo_write;
   logic [3:0] fifo_read;
   logic fifo_empty;

@@ -25,7 +25,7 @@ bench-long: $(BENCH_BIN)
 		printf 'bench-long: %s FAIL %.1f s, exit %s (%s)\n' $(LONG_TEST) $$seconds $$code "$$last"; exit 1; \
 	fi
 
-# Patch the scheduler as sign-off mutant 96 does: issue_gate gets 1 in ISS_LOW too, so every
+# Patch the scheduler as sign-off mutant 99 does: issue_gate gets 1 in ISS_LOW too, so every
 # batch of a period waits for the period's gate. Exactly one line must change.
 $(LONG_MUTANT_DIR)/srch_sched.sv: rtl/srch_sched.sv tb/long.mk
 	@mkdir -p $(LONG_MUTANT_DIR)

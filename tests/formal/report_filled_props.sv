@@ -12,7 +12,7 @@ module report_filled_props #(
   input logic        rpt_ready,
 
   input logic [4:0]  filled,
-  input logic [63:0] spare [4],
+  input logic [3:0][63:0] spare,
   input logic [3:0]  spare_last,
   input logic        rpt_valid,
   input logic [63:0] rpt_data,
