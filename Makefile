@@ -418,10 +418,13 @@ picture-final: $(BUILD_DIR)/final/srch.gds
 	$(PYTHON) flow/picture.py --def $(FINAL_DEF) $(PICTURE_LEFS) --out $(BUILD_DIR)/reports/layout.png --width 600
 
 # Proofs that surviving mutants cannot be seen at the ports, each also run
-# on broken copies that must be refused
+# on broken copies that must be refused, and the proof that every holding
+# bank's gate closes only while its registers hold, with its broken copy
 prove-survivors:
 	$(PYTHON) tests/formal/run.py
 	$(PYTHON) tests/formal/run_report.py
+	$(PYTHON) tests/formal/gate_hold.py
+	$(PYTHON) tests/formal/gate_hold.py --broken
 
 .PHONY: prove-survivors
 

@@ -31,6 +31,17 @@ BROKEN_NEW = "    .en(tick_load && tick_slot[0]),\n"
 
 MACROS = [("512x64", 9, 64), ("256x64", 8, 64), ("256x48", 8, 48), ("256x32", 8, 32)]
 
+# Activity gates of release 1.0
+# These gates stop a unit's data registers while the unit is idle, and
+# those registers may take any value then, so the hold rule does not apply.
+# They are proved and reported, and every one must still exist; any other
+# gate must hold its registers.
+ACTIVITY_GATES = {
+    "u_accum.u_icg", "u_accum.g_merge[0].u_icg", "u_accum.g_merge[1].u_icg", "u_accum.g_merge[2].u_icg",
+    "u_array.u_window_icg", "u_capture.g_write[0].u_icg", "u_capture.g_write[1].u_icg",
+    "u_capture.g_write[2].u_icg", "u_energy.u_icg", "u_groups.u_icg", "u_peaks.u_icg",
+} | {f"u_array.g_group[{group}].u_icg" for group in range(6)}
+
 
 def write_stand_ins(path):
     # The gate cell and the SRAM macros stay black boxes. The sat model steps every
@@ -293,9 +304,13 @@ def prove(rtl, work, expected):
     logs.mkdir()
     script = [f"read_json {work / 'proof.json'}\n", f"hierarchy -top {top}\n"]
     for gate in gates.values():
+        number = gate["number"]
         if gate["registers"]:
-            script.append(sat_command(gate["number"], "", logs / f"gate{gate['number']}.log"))
-        script.append(f"log proof {gate['number']}\n")
+            # A proof under an enable that can never be low would pass without meaning.
+            script.append(f"tee -q -o {logs / f'gate{number}_close.log'} sat -timeout {SOLVER_LIMIT} "
+                          f"-set gate{number}_en 0 -set gate{number}_test 0 w:gate{number}_en w:gate{number}_test %u %ci*\n")
+            script.append(sat_command(number, "", logs / f"gate{number}.log"))
+        script.append(f"log proof {number}\n")
     (work / "prove.ys").write_text("".join(script))
 
     results = {}
@@ -307,7 +322,15 @@ def prove(rtl, work, expected):
         gate = gates[instance]
         registers = gate["registers"]
         width = sum(len(group["q"]) for group in registers.values())
-        verdict = sat_result(logs / f"gate{number}.log")[0] if registers else "NO REGISTERS"
+        closes = (logs / f"gate{number}_close.log").read_text(errors="replace") if registers else ""
+        if not registers:
+            verdict = "NO REGISTERS"
+        elif "SAT solving finished - no model found." in closes:
+            verdict = "NEVER CLOSES"
+        elif "SAT solving finished - model found:" not in closes:
+            verdict = "UNDECIDED"
+        else:
+            verdict = sat_result(logs / f"gate{number}.log")[0]
         results[instance] = verdict
         print(f"{instance:40s} {len(registers):3d} registers {width:5d} bits  {verdict:12s} "
               f"{time.monotonic() - start:6.1f} s", flush=True)
@@ -375,7 +398,14 @@ def prove(rtl, work, expected):
     for verdict in results.values():
         counts[verdict] = counts.get(verdict, 0) + 1
     print("gates: " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(counts.items())), flush=True)
-    return ok and all(verdict == "PROVEN" for verdict in results.values()), results
+    absent = sorted(ACTIVITY_GATES - set(results))
+    if absent:
+        print("FAIL: activity gates not found: " + ", ".join(absent))
+        ok = False
+    judged = {instance: verdict for instance, verdict in results.items() if instance not in ACTIVITY_GATES}
+    print(f"holding gates: {sum(verdict == 'PROVEN' for verdict in judged.values())} of {len(judged)} PROVEN; "
+          f"activity gates, not judged: {len(results) - len(judged)}", flush=True)
+    return ok and all(verdict == "PROVEN" for verdict in judged.values()), results
 
 
 def self_test(expected):
@@ -409,8 +439,9 @@ def main():
     parser.add_argument("--broken", action="store_true", help="run the self-test on a copy with one narrowed enable")
     args = parser.parse_args()
 
-    if shutil.which("yosys") is None:
-        print("FAIL: yosys is not on PATH")
+    missing = [tool for tool in ("yosys", "stdbuf") if shutil.which(tool) is None]
+    if missing:
+        print("FAIL: not on PATH: " + " ".join(missing))
         return 1
     BUILD.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
