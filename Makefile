@@ -349,6 +349,10 @@ signoff: $(BUILD_DIR)/final/srch.gds power-sources
 	$(MAKE) sim-scan sim-xcheck test-metal-eco || status=1; \
 	exit $$status
 
+# DRC alone on the final layout, with the kit's extra rules
+extra-drc: $(BUILD_DIR)/final/srch.gds
+	signoff run signoff/srch_extra_drc.toml --only drc -j 4 --out build/signoff_extra_drc
+
 # Checks seen failing on bad inputs
 test-eol:
 	@echo "test-eol: a technology LEF without a Metal5 width must stop the set-up"
@@ -444,6 +448,6 @@ ci:
 	$(MAKE) sim-scan sim-xcheck
 	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks test-check-views
 
-.PHONY: picture-place picture-final ci sram-power power-report slack-compare
+.PHONY: picture-place picture-final ci sram-power power-report slack-compare extra-drc
 include flow/handoff.mk
 include flow/metal_eco.mk
