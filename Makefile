@@ -421,6 +421,12 @@ picture-final: $(BUILD_DIR)/final/srch.gds
 	mkdir -p $(BUILD_DIR)/reports
 	$(PYTHON) flow/picture.py --def $(FINAL_DEF) $(PICTURE_LEFS) --out $(BUILD_DIR)/reports/layout.png --width 600
 
+picture-gates: $(BUILD_DIR)/final/srch.gds
+	mkdir -p $(BUILD_DIR)/reports
+	awk '$$1 == "-" && $$3 ~ /^sg13g2_s?lgcp_/ {gsub(/\\/, "", $$2); print $$2}' $(FINAL_DEF) > $(BUILD_DIR)/reports/clock_gates.txt
+	$(PYTHON) flow/picture.py --def $(FINAL_DEF) $(PICTURE_LEFS) --mark $(BUILD_DIR)/reports/clock_gates.txt \
+		--mark-grow 8 --out $(BUILD_DIR)/reports/layout_gates.png --width 600
+
 # Proofs that surviving mutants cannot be seen at the ports, each also run
 # on broken copies that must be refused, and the proof that every holding
 # bank's gate closes only while its registers hold, with its broken copy
@@ -448,6 +454,6 @@ ci:
 	$(MAKE) sim-scan sim-xcheck
 	$(MAKE) test-eol test-floorplan-check test-sim-scan test-layout-checks test-check-views
 
-.PHONY: picture-place picture-final ci sram-power power-report slack-compare extra-drc
+.PHONY: picture-place picture-final picture-gates ci sram-power power-report slack-compare extra-drc
 include flow/handoff.mk
 include flow/metal_eco.mk

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
                         help="area to draw in um, with Metal2 and Metal3 shown")
     parser.add_argument("--mark", help="file of instance names to outline in red")
+    parser.add_argument("--mark-grow", type=float, default=1.0, help="um around each outlined instance")
     args = parser.parse_args()
 
     print(f"picture: reading {args.def_path}")
@@ -70,7 +71,7 @@ def main():
         found = 0
         for inst in top.each_inst():
             if inst.property("name") in names:
-                top.shapes(marker).insert(inst.dbbox().enlarged(1.0, 1.0))
+                top.shapes(marker).insert(inst.dbbox().enlarged(args.mark_grow, args.mark_grow))
                 found += 1
         if found != len(names):
             sys.exit(f"picture: {found} of {len(names)} instances of {args.mark} found")
