@@ -331,8 +331,8 @@ RELEASE_VIEWS = $(foreach mode,func shift,$(addprefix $(mode)/,$(CORNER_slow) $(
 slack-compare:
 	mkdir -p $(BUILD_DIR)/reports
 	$(PYTHON) flow/compare_slacks.py --before $(firstword $(POWER_BEFORE)) --after build/signoff/srch \
-		$(addprefix --view ,$(RELEASE_VIEWS)) --threshold 1000 --out $(BUILD_DIR)/reports/slack_compare.txt > /dev/null
-	@grep -A12 "^setup\|^hold" $(BUILD_DIR)/reports/slack_compare.txt | grep -v "^--\|endpoints new"
+		$(addprefix --view ,$(RELEASE_VIEWS)) --worst-only --out $(BUILD_DIR)/reports/slack_compare.txt > /dev/null
+	@head -n 24 $(BUILD_DIR)/reports/slack_compare.txt
 
 # Sign-off of the final layout
 # Every stage from synthesis to GDS, the whole sign-off run, then the

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--view", action="append", required=True, metavar="MODE/CORNER")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--threshold", type=float, default=0.005, help="ns")
+    parser.add_argument("--worst-only", action="store_true", help="leave out the list of moved endpoints")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -53,6 +54,9 @@ def main():
                            key=lambda e: min(old.get(e, (1e9,))[0], new.get(e, (1e9,))[0]))
             for endpoint in worst:
                 lines.append(row(endpoint, old, new))
+            if args.worst_only:
+                lines.append("")
+                continue
             changed = [e for e in sorted(set(old) | set(new))
                        if e not in old or e not in new or abs(new[e][0] - old[e][0]) > args.threshold]
             lines.append(f"  endpoints new, gone or moved by over {args.threshold * 1000:.0f} ps: {len(changed)}")
