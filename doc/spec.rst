@@ -666,7 +666,7 @@ The enable reaches the gate's latch while the clock is low. The gate is clocked 
      - a batch accepted; a batch armed; a batch's last chip; draining
      - 0.03%, 0.03%, 0.03%, 0.7%
 
-In all, 64 gates clock 3,416 registers in the RTL, 2,191 of them in the scheduler. About 60 of them hold constants (28 bits of rq_header, 14 of beat0, 16 of memory_data_in) and are removed by synthesis. With duties under 1% for most banks (8% for the code chips, 1.7% for the capture packing) the expected saving is about 3,356 x 6.05 x 0.99 - 64 x 2 = 20 mW of the 41.5 mW of release 1.2, which would leave about 21 mW of standard-cell power. The measured figures and duties are in the release's power record.
+In all, 64 gates clock 3,416 registers in the RTL, 2,191 of them in the scheduler. Synthesis removes the bits that nothing reads (14 of beat0 among them), which leaves 3,363 behind the gates in the layout, and keeps those that hold constants (28 bits of rq_header, 16 of memory_data_in). With duties under 1% for most banks (8% for the code chips, 1.7% for the capture packing) the expected saving is about 3,363 x 6.05 x 0.99 - 64 x 2 = 20 mW of the 41.5 mW of release 1.2, which would leave about 21 mW of standard-cell power. The measured figures and duties are in the release's power record.
 
 Power
 -----

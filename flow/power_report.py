@@ -59,6 +59,44 @@ def clock_buffers(def_path, clocks):
     return found
 
 
+# Registers and leaf buffers below each clock gate
+def gate_banks(def_path):
+    text = open(def_path).read()
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) ", text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")], re.M))
+    nets_text = text[text.index("\nNETS"):text.index("END NETS")]
+    loads = defaultdict(list)
+    driven = {}
+    for body in nets_text.split(";"):
+        name = re.search(r"^\s*- (\S+)", body, re.M)
+        if not name:
+            continue
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0]):
+            if instance == "PIN":
+                continue
+            if pin in ("X", "Y", "GCLK"):
+                driven[instance] = name.group(1)
+            else:
+                loads[name.group(1)].append(instance)
+    banks = {}
+    for gate, master in masters.items():
+        if not CLOCK_GATES.match(master):
+            continue
+        registers, buffers = [], []
+        queue = [driven[gate]] if gate in driven else []
+        while queue:
+            for instance in loads[queue.pop()]:
+                kind = masters.get(instance, "")
+                if BUFFERS.match(kind):
+                    buffers.append(instance)
+                    if instance in driven:
+                        queue.append(driven[instance])
+                elif REGISTERS.match(kind):
+                    registers.append(instance)
+        banks[gate.replace("\\", "")] = ([name.replace("\\", "") for name in registers],
+                                           [name.replace("\\", "") for name in buffers])
+    return banks
+
+
 def read_power(tsv_path, def_path, clocks):
     clock_tree = clock_buffers(def_path, clocks)
     rows = []
@@ -139,19 +177,41 @@ def main():
     lines += table([row for row in before if row[2] not in ("clock buffers", "SRAMs")],
                    [row for row in after if row[2] not in ("clock buffers", "SRAMs")], lambda row: row[3])
 
-    # Each gate with its registers and measured duty
-    lines += ["", "Clock gates after, with the duty of the enable (fraction of time GATE is high) in the workload",
-              f"{'gate':<52} {'duty':>8} {'power_uW':>9}"]
+    # Each gate with its bank, measured duty and saving
+    # A bank's saving is what its registers and leaf buffers would draw
+    # clocked in every cycle, at the mean of the free-running ones after,
+    # less what they and the gate draw.
+    banks = gate_banks(args.after[1])
+    power_of = {row[0]: row[4] for row in after}
+    gated = {name for registers, buffers in banks.values() for name in registers + buffers}
+    free_registers = [row[4] for row in after if row[2] == "registers" and row[0] not in gated]
+    free_buffers = [row[4] for row in after if row[2] == "clock buffers" and row[0] not in gated
+                    and row[1] == "sg13g2_buf_4"]
+    register_mw = sum(free_registers) / len(free_registers)
+    buffer_mw = sum(free_buffers) / len(free_buffers) if free_buffers else 0.0
+    lines += ["", f"Clock gates after: duty of the enable (fraction of time GATE is high) in the workload, the bank's "
+              f"registers and leaf buffers, their power and the gate's, and the saving against "
+              f"{register_mw * 1e3:.2f} uW a free-running register and {buffer_mw * 1e3:.2f} uW a free-running drive-4 buffer",
+              f"{'gate':<44} {'duty':>7} {'regs':>5} {'bufs':>5} {'bank_uW':>8} {'gate_uW':>8} {'saved_uW':>9}"]
     gates = sorted(row for row in after if row[2] == "clock gates")
     missing = []
+    unpaid = []
+    total_saved = 0.0
     for instance, cell, kind, unit, power_mw in gates:
         owner = instance.rsplit(".u_cell", 1)[0] if instance.endswith(".u_cell") else instance
         value = duty.get(instance, duty.get(owner))
+        registers, buffers = banks.get(instance, ([], []))
+        bank_mw = sum(power_of.get(name, 0.0) for name in registers + buffers)
+        saved = len(registers) * register_mw + len(buffers) * buffer_mw - bank_mw - power_mw
+        total_saved += saved
+        if saved <= 0:
+            unpaid.append(owner)
         if value is None:
             missing.append(instance)
-            lines.append(f"{owner:<52} {'none':>8} {power_mw * 1e3:>9.2f}")
-        else:
-            lines.append(f"{owner:<52} {value:>8.4f} {power_mw * 1e3:>9.2f}")
+        shown = "none" if value is None else f"{value:.4f}"
+        lines.append(f"{owner:<44} {shown:>7} {len(registers):>5} {len(buffers):>5} {bank_mw * 1e3:>8.1f} "
+                     f"{power_mw * 1e3:>8.2f} {saved * 1e3:>9.1f}")
+    lines.append(f"saved by all gates: {total_saved:.3f} mW; gates that do not pay: {', '.join(unpaid) or 'none'}")
     counts = {label: sum(1 for row in rows if row[2] == "registers") for label, rows in (("before", before), ("after", after))}
     lines += ["", f"{len(gates)} clock gates after; registers {counts['before']} before and {counts['after']} after"]
     with open(args.out, "w") as handle:
