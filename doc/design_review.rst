@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it, and the fifth the reading of release 2.0's clock gating. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
 
 Plan review
 -----------
@@ -319,3 +319,69 @@ Metal revision 1
      - documented
 
 Rows M2 to M6 come from a reading of the patch against the interface description by a reader who did not write either. The reading found no fault in the RTL change. It ran beside the layout work rather than before it, and the layout implements only the RTL part of the patch, which the later fixes did not touch.
+
+Clock gating of release 2.0
+---------------------------
+
+Before the layout of release 2.0, a reader who did not write the gating read the gating plan (Clock gating and Power in the specification) and the RTL change against the specification, and ran nothing. The reading found no functional fault: every gated register that it checked loads in exactly the cycles in which it loaded in release 1.2, reset branches included. Its other findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The clk_cfg gates u_write_icg and u_read_icg take the core side's acknowledge and busy registers, u_access_icg on clk_core takes the slave's request registers, and u_write_icg also takes cfg_awvalid and cfg_wvalid from their ports. Each is a path between the related clocks or from a port into a gate's latch, with 0.3 to 0.5 ns less time than the load it replaces. The plan said that every enable comes from registers.
+     - medium
+     - The specification now names these enables. The RTL is unchanged.
+     - sign-off setup and hold checks at every gate's GATE pin (slack, func and shift, every corner)
+     - met: at the four configuration gates, setup at least +1.027 ns (slow) and hold at least +0.355 ns (fast, u_access_icg from req_live)
+   * - G2
+     - The report port's gates (u_port_icg and the four u_spare_icg) take rpt_ready from its input port through send, with the port's 3.9 ns budget.
+     - medium
+     - As G1.
+     - as G1
+     - met: setup at least +1.367 ns from rpt_ready (slow, u_spare_icg of entry 3)
+   * - G3
+     - Gated registers drive SRAM input pins: acc_addr, acc_wdata and acc_wstrb into the code table, write_bank and write_addr into the ring memories' enables and addresses (beside the free-clock read address), and memory_data_in into the report queue. Their launch latency now differs from the macros' clocks, and the hold padding was sized for free-clock launches.
+     - medium
+     - None in the RTL. The tree balances the gated banks with the rest, and hold repair covers the macro pins.
+     - sign-off setup and hold at every macro input pin at every corner, and the skew-group check of the macros
+     - met: hold at the macro pins at least +0.163 ns (fast), against +0.173 ns in release 1.2; from a gated launch at least +0.197 ns (ring2's A_WEN from write_bank); skew groups within their limit
+   * - G4
+     - Some enables are long and cross units: cg_load into the code unit's batch, key, chips and jump gates (with a 22-bit compare), and the engine grant into the scheduler's request and FIFO gates.
+     - low
+     - None.
+     - sign-off setup checks at the GATE pins
+     - met: the code unit's gates at least +1.638 ns, the FIFO gates +2.240 ns (slow)
+   * - G5
+     - The gating table said "reset, or ..." for seven scheduler gates whose enables are taken out of reset.
+     - low
+     - The table now says "out of reset". The RTL is right: those registers never had a reset.
+     - none
+     - documented
+   * - G6
+     - The rule that one named enable serves both the gate and the register's own if is not kept literally in the configuration unit, the report unit, the code unit and the scrambling generators, and the scheduler's issue case writes some registers without a condition of its own under issue_write. The reading found each equivalent to release 1.2 by hand.
+     - low
+     - None in the RTL.
+     - tests/formal/gate_hold.py, which proves for every gate that each of its registers holds whenever its enable is low; and the bench
+     - met: 64 of 64 gates PROVEN, the broken copy refused; 12 bench runs pass
+   * - G7
+     - About 60 of the 3,416 gated registers hold constants, and two banks run at 8% and 1.7% duty, so the table's count and expected saving were high.
+     - low
+     - The specification now says so.
+     - the release's power record (measured duty of every gate)
+     - met: 3,363 registers behind the 64 gates in the layout, duties in runs/power_2_0.rst
+   * - G8
+     - The gated banks on clk_cfg must be stitched onto the clk_cfg chain and the clk_core banks onto chains 0 to 2.
+     - low
+     - None. Stitching follows each flop's clock through its gate.
+     - scan-shift simulation of the routed netlist (make sim-scan) and the sign-off's crossings check
+     - met: every chain shifts, crossings pass
+
+The results are those of the sign-off of commit 113590e (make signoff) and of the release run of commit 81a66c9, which gave the same figures. The gate enables' slacks are read from the sign-off's timing tables (sta.tsv) at the GATE pins.

@@ -251,6 +251,40 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 3
      - 0 (sign-off drc, both)
      - 57.4%
+   * - 2.0-1, the gated RTL at f6f5e38 (64 new gates, per-entry banks as unpacked arrays)
+     - GDS, sign-off of slack, clocks, electrical, power and IR
+     - +0.347 (ECO estimate); slack check passed
+     - 0
+     - +0.011 before the ECO, check passed
+     - not read
+     - not run
+     - not read
+   * - 2.0-2, the same with the ECO's slew round started by pins over 0.45 ns
+     - GDS, the same checks
+     - slack check passed
+     - 0
+     - check passed
+     - not read
+     - not run
+     - not read
+   * - 2.0 sign-off, commit 113590e (make signoff)
+     - every stage, the whole sign-off and every own check
+     - +0.215 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 5
+     - 0 (sign-off drc)
+     - 57.6%
+   * - release 2.0, commit 81a66c9
+     - every stage on a fresh clone, the sign-off with the release bars, reports and views
+     - see runs/release_2_0.rst
+     - 0
+     - see runs/release_2_0.rst
+     - 5
+     - see runs/release_2_0.rst
+     - 57.6%
+
+Run 2.0-1 failed the sign-off's slew limit on one pin (0.627 ns against 0.6 ns at the slow corner, on a repair buffer's input). The ECO had found nothing to repair by its own limits and skipped its round for pins over 0.45 ns on the extracted wires, which 15 pins were. That count now starts the repair too, and run 2.0-2 passed electrical. A mutant check of the same RTL could not model the per-entry gated arrays, which it read as memories with several write clocks, so it proved no survivor invisible; the banks became packed arrays before the sign-off of 113590e.
 
 Routed 24-4 passed every layout and timing check of the sign-off command but for eight data pins over the slew limit (up to 0.672 ns) and 24 clock pins over 150 ps at the typical corner (159 ps); the ECO's slew margin and clock-driver limit of routed 24-6 came from them. Records: runs/lanes24_placement.rst for runs 24-1 to 24-3 and 24-5.
 
@@ -303,3 +337,7 @@ Records
      - release 1.2: both sign-offs with the release bars, the reports and the views of the changed layout on one fresh clone
    * - eco_1.rst
      - metal revision 1 on spares found by query, Metal4 and up held, the reset taken from neighbours' next states, slacks before and after
+   * - power_2_0.rst
+     - power of release 2.0 by kind, unit and gate against release 1.2, the SRAM estimates, what stayed ungated
+   * - release_2_0.rst
+     - release 2.0: the sign-off with the release bars, the reports and the views on one fresh clone, the extra DRC rules
