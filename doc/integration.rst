@@ -75,7 +75,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Its standard
 
 You feed the block from horizontal TopMetal2 straps that cross its TopMetal1 straps, with TopVia2 at every crossing. Sign-off placed the feed points where such straps cross, 151.2 um apart for each net, with the first VDD strap at y = 86.94 um and the first VSS strap at y = 162.54 um above the block's lower edge. A chip grid at that pitch or finer matches what was signed off. A sparser one raises the drop inside the block.
 
-Static IR drop inside the block is held to 2% of the supply per rail, measured from those feed points at the block's power on its simulated workload. Give the block that 2% of each rail in the chip's IR budget, on top of the drop of the chip's own grid up to the feed points. The block's grid is also held to the current-density limits of the technology LEF. The measured drop and current density are in the IR and current-density reports.
+Static IR drop inside the block is held to 2% of the supply per rail, measured from those feed points at the block's power on its simulated workload. Give the block that 2% of each rail in the chip's IR budget, on top of the drop of the chip's own grid up to the feed points. In the workload at the typical corner, release 2.0 draws 22.0 mW: 20.4 mW in its standard cells and about 1.6 mW in its SRAMs, the latter estimated from the SRAM datasheets (Cell searcher specification, Power). Most of its registers sit behind clock gates, so the block's current follows its activity: expect a step in supply current when a search starts after an idle period. The block's grid is also held to the current-density limits of the technology LEF. The measured drop and current density are in the IR and current-density reports.
 
 Clocks
 ------
