@@ -276,12 +276,12 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 0 (sign-off drc)
      - 57.6%
    * - release 2.0, commit 81a66c9
-     - every stage on a fresh clone, the sign-off with the release bars, reports and views
-     - see runs/release_2_0.rst
+     - every stage on a fresh clone, the sign-off with the release bars, reports and views; the extra DRC rules alone on the same layout
+     - +0.215 (sign-off)
      - 0
-     - see runs/release_2_0.rst
+     - +0.077 (sign-off, fast)
      - 5
-     - see runs/release_2_0.rst
+     - 0 (sign-off drc, and the extra rules)
      - 57.6%
 
 Run 2.0-1 failed the sign-off's slew limit on one pin (0.627 ns against 0.6 ns at the slow corner, on a repair buffer's input). The ECO had found nothing to repair by its own limits and skipped its round for pins over 0.45 ns on the extracted wires, which 15 pins were. That count now starts the repair too, and run 2.0-2 passed electrical. A mutant check of the same RTL could not model the per-entry gated arrays, which it read as memories with several write clocks, so it proved no survivor invisible; the banks became packed arrays before the sign-off of 113590e.
