@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from sram_power import activity
+
 REGISTERS = re.compile(r"^sg13g2_s?df")
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_")
 BUFFERS = re.compile(r"^sg13g2_(buf|inv)_")
@@ -126,13 +128,7 @@ def read_power(tsv_path, def_path, clocks):
 
 
 def gate_duty(activity_path):
-    duty = {}
-    pattern = re.compile(r'set "::so::activity\((.+)\.GATE\)" \{(\S+) (\S+)\}')
-    for line in open(activity_path):
-        match = pattern.match(line)
-        if match:
-            duty[match.group(1).replace("\\", "")] = float(match.group(3))
-    return duty
+    return {pin[:-len(".GATE")]: value for pin, value in activity(activity_path).items() if pin.endswith(".GATE")}
 
 
 def table(before, after, key):
