@@ -340,7 +340,7 @@ Before the layout of release 2.0, a reader who did not write the gating read the
      - medium
      - The specification now names these enables. The RTL is unchanged.
      - sign-off setup and hold checks at every gate's GATE pin (slack, func and shift, every corner)
-     - met: at the four configuration gates, setup at least +1.027 ns (slow) and hold at least +0.355 ns (fast, u_access_icg from req_live)
+     - met: at the four configuration gates, setup at least +4.653 ns (slow) and hold at least +0.355 ns (fast, u_access_icg from req_live); from cfg_awvalid, hold +0.424 ns (fast)
    * - G2
      - The report port's gates (u_port_icg and the four u_spare_icg) take rpt_ready from its input port through send, with the port's 3.9 ns budget.
      - medium
