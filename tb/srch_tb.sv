@@ -702,13 +702,13 @@ module srch_tb;
     logic [1:0] random_ready;
 
     // configuration reset
-    // The slave may take a write from its valid signals before the handshake, so a write whose
-    // address and data were both presented may still be performed by the core.
+    // A write whose address and data were both taken may have reached the core, which performs it.
+    // One that missed either handshake never transferred, so its word must keep its old value.
     if (!rst_cfg_n) begin
       if (wr_busy) begin
         $display("[%0d] write 0x%03h abandoned by the configuration reset%s", cycle, wr_addr,
                  wr_due ? {", ", due_timing()} : "");
-        if (wr_aw_shown && wr_w_shown)
+        if (wr_aw_done && wr_w_done)
           shadow_write(wr_addr, wr_data, wr_strobe, 2);
       end
       if (rd_busy)
