@@ -167,7 +167,7 @@ Full scan uses four chains. Chains 0 to 2 run on clk_core and chain 3 on clk_cfg
      - 1
      - both 50 ns (20 MHz), every port budgeted 20 ns
 
-In test mode (scan_mode high) the reset synchronizers pass the reset pins straight through, so the tester controls the resets, and the clock gates are open. Tie scan_en and scan_mode low in functional use. The block is timed in these two modes only.
+In test mode (scan_mode high) the reset synchronizers pass the reset pins straight through, so the tester controls the resets. Every clock gate takes scan_en as its test enable, so the gates are open while scan_en is high, and in a capture cycle (scan_mode high, scan_en low) each gate follows its functional enable. Tie scan_en and scan_mode low in functional use. The block is timed in these two modes only.
 
 Spare cells
 -----------

@@ -347,7 +347,7 @@ Correlation and energy
 
 A job evaluates positions p = 0 to positions - 1 and codes m = 0 to G - 1 (SYNCDL and MIDAMBLE: code code_first + m). In accumulation period k, with base sample B(k), position p and code m give
 
-* I + jQ = sum over c = 0 to L - 1 of s(B(k) + p + 2c) x (cr - j ci), where s(n) = smp_i + j smp_q of sample n, and the code chip is chip c of code m (SCR: chip (phase + 2,560 x d(k) + c) mod 38,400, where d(k) is the number of slots from period 0's slot to period k's, counted by slot numbers modulo 15);
+* I + jQ = sum over c = 0 to L - 1 of s(B(k) + p + 2c) x (cr - j ci), where s(n) = smp_i + j smp_q of sample n, and the code chip is chip c of code m (SCR: chip (phase + 2,560 x d(k) + c) mod 38,400, where d(k) is the number of slots from the slot of the job's first anchor to period k's slot, also after a resume, counted by slot numbers modulo 15);
 * I_s = I shifted right arithmetically by shift bits and saturated to -128 to 127, and Q_s alike;
 * e = I_s x I_s + Q_s x Q_s, from 0 to 32,768.
 
@@ -381,7 +381,7 @@ Scheduling
 Queues
 ~~~~~~
 
-An accepted descriptor enters the normal queue (four entries) or the gap queue (two entries). A descriptor for a full queue is rejected with status QUEUE_FULL. A gap descriptor is also rejected with QUEUE_FULL when the measurement queue cannot reserve room for its report (see Reports). The input buffer is free again at most four cycles after job_last.
+An accepted descriptor enters the normal queue (four entries) or the gap queue (two entries). A job leaves its queue when it starts. A descriptor for a full queue is rejected with status QUEUE_FULL, and a BAD descriptor is rejected with BAD even when its queue is full. A gap descriptor is also rejected with QUEUE_FULL when the measurement queue cannot reserve room for its report (see Reports). The input buffer is free again at most four cycles after job_last.
 
 Order of service
 ~~~~~~~~~~~~~~~~
@@ -399,7 +399,7 @@ Start and periods
 
 When a job starts, its region is compared with the region of the saved job, if there is one. Overlapping regions, or two SSC jobs (which share the hypotheses), end the starting job with status OVERLAP.
 
-A normal job's anchor A is the latest tick of its kind at its start. A gap job's anchor A is the number of the first sample that arrives in or after the cycle in which tmr_time first shows anchor_time. It is latched only while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
+A normal job's anchor A is the latest tick of its kind at its start. Before the first tick of its kind after a core reset, a normal job takes sample 0 and slot number 0 as its anchor. A gap job's anchor A is the number of the first sample that arrives in or after the cycle in which tmr_time first shows anchor_time. It is latched only while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
 
 Each period runs N = ceil(positions / Q) batches, and batch b evaluates positions b x Q to b x Q + Q - 1, starting at sample F(b) = B(k) + b x Q. Lanes beyond the last position are masked. Three rules tie the batches to capture. In them C is the number of captured samples (every sample below C is in the ring), and each difference is taken modulo 12,582,912. A difference of half that or more means that the sample lies ahead of capture, and the batch waits.
 
@@ -465,7 +465,7 @@ Every accepted job returns exactly one report when it ends. Every rejected descr
      - from the descriptor (0 in a DROPPED report)
    * - [11]
      - gap
-     - from the descriptor
+     - from the descriptor (0 in a DROPPED report)
    * - [15:12]
      - status
      - 0 DONE, 1 OVERRUN, 2 OVERLAP, 3 QUEUE_FULL, 4 BAD, 5 MISSED, 6 DROPPED
@@ -474,7 +474,7 @@ Every accepted job returns exactly one report when it ends. Every rejected descr
      - number of entry beats that follow, 0 to 16
    * - [47:32]
      - count
-     - in a DROPPED report, the number of descriptors rejected without their own report; otherwise 0
+     - in a DROPPED report, the number of descriptors rejected without their own report, holding at 65,535; otherwise 0
 
 Other bits are 0. Only a DONE report has entries: the min(16, N) largest of the job's N candidates (energies, or hypotheses for SSC), largest first, candidates of equal value in ascending address order.
 
@@ -531,7 +531,7 @@ Registers are 32 bits wide at word addresses. Address bits [1:0] are not decoded
      - CTRL
      - RW
      - 0
-     - [0] IRQ_EN
+     - [0] IRQ_EN, written only when cfg_wstrb[0] is 1
    * - 0x00C
      - STATUS
      - RO
@@ -541,7 +541,7 @@ Registers are 32 bits wide at word addresses. Address bits [1:0] are not decoded
      - DROPPED
      - RO
      - 0
-     - [15:0] descriptors rejected without their own report and not yet reported
+     - [15:0] descriptors rejected without their own report and not yet reported, holding at 65,535
    * - 0x014
      - SAMPLES
      - RO
@@ -565,7 +565,7 @@ Registers are 32 bits wide at word addresses. Address bits [1:0] are not decoded
 
 cfg_irq is high while CTRL.IRQ_EN is 1 and the measurement queue holds at least one report. It follows the core's state by up to four clk_cfg cycles.
 
-The slave handles one access at a time. A write needs both the address and the data beat. When a read and a write are both presented, the write goes first.
+The slave handles one access at a time. A write needs both the address and the data beat. When a read and a write are both presented, the write goes first. A write counts as presented once both its address and its data beat are valid, and a read presented before that goes first.
 
 Metal revisions
 ~~~~~~~~~~~~~~~
