@@ -28,10 +28,10 @@ set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk
 
 # Test controls
 # The tester holds shift enable high for the whole mode, so only the scan
-# paths between flops are timed.
+# paths between flops are timed, and every clock gate is open through its
+# test enable.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is held high, which passes the resets straight to the tester
-# and opens the clock gates.
+# Test mode is held high, which passes the resets straight to the tester.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
