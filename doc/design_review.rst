@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it, the fifth the reading of release 2.0's clock gating, and the sixth the reading of release 2.1's layout change. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it, the fifth the reading of release 2.0's clock gating, the sixth the reading of release 2.1's layout change, and the seventh three faults at the ports of release 2.1. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
 
 Plan review
 -----------
@@ -481,3 +481,38 @@ Before the release run of release 2.1, a reader who did not write the change rea
      - met: hold +0.063 ns at fast, cell power 20.46 mW (+0.1%)
 
 The results are those of the sign-off of commit 7dc3192 (make signoff) and its own checks.
+
+Port faults of release 2.1
+--------------------------
+
+Each case below is legal at the ports and broke a rule of the interface description in release 2.1. Release 2.2 repairs the RTL, and each case is a scene of a bench run that fails on release 2.1's RTL and passes on release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - A normal job that ended OVERRUN with one word less than the reserve free kept the array until its report found room, so a gap job queued before its window never started and ended MISSED.
+     - high
+     - The report waits in a one-entry hold outside the array, and no normal job starts meanwhile (Interface, Measurement queue).
+     - gap (job 21 and gap job 20)
+     - met
+   * - P2
+     - A configuration reset that fell between the slave's readies and the handshake still passed the access to the core, which performed the write.
+     - high
+     - The slave passes an access on only when its valids are still high in the cycle of its readies.
+     - reset_cfg (the cut-write sweep)
+     - met
+   * - P3
+     - After a SYNC-DL or MIDAMBLE batch was aborted, the code unit kept refusing TABLE writes until the next batch loaded, thousands of cycles later.
+     - medium
+     - The array's abort ends the code unit's table reads (Specification, Code unit).
+     - gap (job 22 and the write to word 250)
+     - met
+

@@ -498,11 +498,12 @@ Reports wait in the 256-word measurement queue until rpt_ready takes them, so ba
 
 * a normal job enters its readout only when F >= 17 + R;
 * a gap job enters its readout at once, because its 17 words are reserved;
+* a normal job that ends OVERRUN or OVERLAP leaves the array at once, and its report is queued when F >= R. While it waits, no normal job starts, and gap jobs start, run and report as usual;
 * a gap descriptor is accepted only when F >= R + 17;
 * a rejection report is queued when F >= R + 1, and otherwise the descriptor is counted in DROPPED;
 * when DROPPED is not 0 and F >= R, a DROPPED report carrying the count is queued and the count restarts from 0.
 
-Reports enter the queue in the order in which their jobs end or their descriptors are rejected. When a rejection and a job's report are ready in the same cycle, the order is free.
+Reports enter the queue in the order in which their jobs end or their descriptors are rejected. The one exception is a normal job's OVERRUN or OVERLAP report that waits for room, which the reports of gap jobs (MISSED included) can pass. It goes ahead of a DROPPED report that waits for the same room. When a rejection and a job's report are ready in the same cycle, the order is free.
 
 Registers
 ---------

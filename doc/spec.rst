@@ -151,6 +151,10 @@ The code unit produces, for the array, one chip of each of up to 32 code streams
      - in
      - 1
      - advance all streams by one chip; cg_chips shows the next chip in the following cycle
+   * - cg_abort
+     - in
+     - 1
+     - pulse: the array has dropped its batch (the array's abort)
    * - cg_chips
      - out
      - 64
@@ -176,7 +180,7 @@ The code unit produces, for the array, one chip of each of up to 32 code streams
      - 1, 32
      - pulse when the access is performed, with its read data
 
-cg_step may be high in every cycle of a batch. For SYNCDL and MIDAMBLE the unit reads the table ahead of the array. The array leaves at least one cycle without cg_step and without cg_load after every batch of these types, and the unit performs one waiting TABLE access in such a cycle. A TABLE access has priority over tbl_req. For PSC and SSC, cg_ready rises in the cycle after cg_load, and for SYNCDL and MIDAMBLE four cycles after it, when the first table word has arrived. For SCR the unit keeps the group and phase of its last jump. A load with the same group and phase raises cg_ready in the next cycle, so the batches of an SCR period follow back to back. A new phase makes both scrambling-code generators jump, which takes (d div 256) + (d mod 256) cycles for a jump distance d (phase + 128 x group for the x generator, phase for y). cg_ready rises three cycles after the longer jump ends, at most 438 cycles after cg_load.
+cg_step may be high in every cycle of a batch. For SYNCDL and MIDAMBLE the unit reads the table ahead of the array. The array leaves at least one cycle without cg_step and without cg_load after every batch of these types, and the unit performs one waiting TABLE access in such a cycle. cg_abort ends the table reads of a dropped batch, so that a waiting TABLE access is then performed at once. A TABLE access has priority over tbl_req. For PSC and SSC, cg_ready rises in the cycle after cg_load, and for SYNCDL and MIDAMBLE four cycles after it, when the first table word has arrived. For SCR the unit keeps the group and phase of its last jump. A load with the same group and phase raises cg_ready in the next cycle, so the batches of an SCR period follow back to back. A new phase makes both scrambling-code generators jump, which takes (d div 256) + (d mod 256) cycles for a jump distance d (phase + 128 x group for the x generator, phase for y). cg_ready rises three cycles after the longer jump ends, at most 438 cycles after cg_load.
 
 Array, energy and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,9 +376,9 @@ The peak sorter keeps a list of 16 (value, index) pairs in descending value orde
 Scheduler and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-srch_sched owns the job port, the descriptor checks, both queues, the save slot, the reserve of the measurement queue and DROPPED. It drives the array's batch commands, the readout streams (routing the accumulator's stream to the group decoder or the sorter), the group decoder, the sorter's clear and the report requests. It gives srch_cfg the STATUS fields and DROPPED.
+srch_sched owns the job port, the descriptor checks, both queues, the save slot, the reserve of the measurement queue and DROPPED. A normal job that ends OVERRUN or OVERLAP hands its report to a one-entry hold and leaves the array, and the hold waits there for room (Interface, Measurement queue). It drives the array's batch commands, the readout streams (routing the accumulator's stream to the group decoder or the sorter), the group decoder, the sorter's clear and the report requests. It gives srch_cfg the STATUS fields and DROPPED.
 
-srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR. The configuration side also answers every write to a read-only register with SLVERR, as metal revision 1 did. It decides this from the request's address alone, so the state of the core does not change the answer. CONFIG[19:16] reads 1, the package constant METAL_REVISION, because the registers behave as revision 1's (Interface, Metal revisions).
+srch_cfg holds the AXI4-Lite slave on clk_cfg and the register file on clk_core. A request crosses to the core as a set of registers that hold still for a whole clk_cfg cycle, with a toggle that the core samples on the clk_core edge that ends that cycle. The response comes back the same way. Because the clocks are synchronous, no synchronizer sits on these paths, and each is timed as one clk_core period. The slave passes an access to the core only when its valids are still high in the cycle of its readies, so an access that a reset cut off before its handshake never reaches the core. Each side sees the other's reset through a srch_sync, and an access that the core side receives while it is in reset, or that the configuration side starts while its copy shows the core in reset, completes with SLVERR. The configuration side also answers every write to a read-only register with SLVERR, as metal revision 1 did. It decides this from the request's address alone, so the state of the core does not change the answer. CONFIG[19:16] reads 1, the package constant METAL_REVISION, because the registers behave as revision 1's (Interface, Metal revisions).
 
 Sizes and rates
 ---------------

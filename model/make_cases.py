@@ -699,7 +699,7 @@ def peak_index(expected, job_id):
 
 
 def run_gap():
-    case = Case("gap", seed=41, length=950_000)
+    case = Case("gap", seed=41, length=1_960_000)
     case.timer(200 * m.SLOT_CHIPS - 500)
     table = random_table(case.rng)
     slot_offset = 1900
@@ -797,8 +797,88 @@ def run_gap():
     case.wait_report(16, m.MISSED)
     case.wait_report(17)
     case.wait_report(18)
+
+    # a normal job ending OVERRUN without room for its report, before a gap window
+    # Thirteen jobs fill the measurement queue to F = 35 with rpt_ready low. Gap job 20 then reserves
+    # its words (R = 18), job 114 reads out at F = 17 + R, and the BAD descriptor 19 finds no room
+    # for its own report, so only a DROPPED report is queued, which leaves F = R - 1. Job 21's latest
+    # subframe tick lies about 14,600 samples back, beyond the overrun limit, so it ends OVERRUN with
+    # no room for its report, which must wait outside the array.
+    tick_e = slot_tick_cycle(case, 930_000)
+    open20 = tick_e + 2 * SLOT_CYCLES + 30_000
+    start_e = open20 - 126_000
+    case.rpt_ready(start_e - 500, 0)
+    case.at(start_e)
+    case.note(5)
+    for n in range(13):
+        case.send(101 + n, m.PSC, positions=24, periods=1, offset=slot_offset - 8, region=100 + 24 * n, shift=6)
+        case.wait(400)
+
+    # queue the gap job 4,000 chips before its window, with the PSC at position 8
+    case.at(open20 - 120_000)
+    win_start = timer_value(case, open20)
+    anchor20 = (win_start - 100) % m.TMR_MOD
+    offset20 = (slot_offset - 8 - 2 * (anchor20 % m.SLOT_CHIPS)) % (2 * m.SLOT_CHIPS)
+    case.send(20, m.PSC, positions=24, periods=1, offset=offset20, region=500, shift=6, gap=1,
+              win_start=win_start, win_end=(win_start + 400) % m.TMR_MOD, anchor_time=anchor20)
+    case.wait(400)
+    case.send(114, m.PSC, positions=24, periods=1, offset=slot_offset - 8, region=100, shift=6)
+
+    # reject a descriptor into DROPPED, then end a SYNC-DL job OVERRUN
+    case.at(open20 - 118_800)
+    case.send(19, m.PSC, positions=4, periods=0)
+    case.at(open20 - 118_000)
+    case.send(21, m.SYNCDL, positions=10, periods=1, offset=0, region=1000, shift=6, codes=1, code_first=0)
+
+    # check that the array is free while job 21's report waits
+    case.at(open20 - 110_000)
+    case.read(m.REG_STATUS, 0x00EF_0014, mask=0x01FF_033F)
+    case.read(m.REG_DROPPED, 0)
+    case.at(open20 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+
+    # release rpt_ready once the window has closed
+    case.rpt_ready(open20 + 14_000, 1)
+    case.wait_report(21, m.OVERRUN)
+    case.wait_report(114)
+
+    # a TABLE write while a preempted SYNC-DL job is saved
+    # The cell's samples repeat every 12,800 and the subframe anchors lie 38,400 samples apart, so
+    # the batches that job 22 keeps from before the gap and those it redoes after it read the same
+    # samples. They come at the WCDMA rate, so that the window, 400 cycles after the period gate,
+    # also falls in the batches of a profile that starts each batch on its own samples, whose last
+    # batch ends about 800 cycles after the gate.
+    tick_f = case_tick(case, 1_100_000, m.SUBFRAME_CHIPS)
+    td_first = tick_f - 30_000
+    anchor22 = (tick_f - td_first) // WCDMA_INTERVAL
+    td = TdCell(syncdl=5, midamble=11, offset=(anchor22 + 40 - 2 * 896) % 12_800, table=table)
+    noise = np.random.default_rng(43).standard_normal((2, 12_800))
+    td_values = quantize(td.at(np.arange(12_800)) + 16.0 * (noise[0] + 1j * noise[1]))
+    case.samples(td_first, WCDMA_INTERVAL, values=td_values)
+    case.at(tick_f + 600)
+    case.note(6)
+    case.send(22, m.SYNCDL, positions=100, periods=1, offset=0, region=1000, shift=5, codes=8, code_first=0)
+    gate22 = samples_ready(case, tick_f, 0, 100 + 3 + 2 * 64 + 2)
+    open23 = case_tick(case, gate22 + 400, 1)
+    case.send(23, m.PSC, positions=24, periods=1, offset=0, region=5000, shift=6,
+              **gap_fields(case, open23, 1, anchor_after=100))
+
+    # write a spare word while the gap job waits for its anchor
+    # No batch reads the table, so the write is performed at once. The limit leaves 6 clk_cfg cycles
+    # over the idle latency of 4 and stays far below one SYNC-DL batch (69 clk_core cycles).
+    case.at(open23 + 600)
+    case.write(m.REG_TABLE + 4 * 250, 0x7AB1_E250, limit=10)
+    case.read(m.REG_TABLE + 4 * 250, mode=READ_SHADOW)
+    case.at(open23 + 2000)
+    case.read(m.REG_PREEMPT_CYCLES, mode=READ_FIGURE_PREEMPT)
+    case.read(m.REG_STATUS, 0x300, mask=0x300)
+    case.read(m.REG_TABLE + 4 * 250, mode=READ_SHADOW)
+    case.wait_report(23)
+    case.wait_report(22)
     finish(case)
     case.checks.append(lambda expected: peak_index(expected, 1) == slot_offset)
+    case.checks.append(lambda expected: peak_index(expected, 20) == 8)
+    case.checks.append(lambda expected: peak_index(expected, 22) == 40 * 8 + 5)
     return case
 
 
@@ -1148,6 +1228,34 @@ def sweep_read_only_reset(case, start, kind, length, gap=240):
     return start + len(leads) * gap
 
 
+def sweep_cut_write(case, start, leads, length=16, gap=240):
+    """One write a step at a due cycle, with the configuration reset falling 'lead' clk_core cycles later.
+
+    The TABLE steps write fresh data to the spare words. Each CTRL step first sets IRQ_EN to the
+    opposite of the swept value, so that a write the reset cut off would show in the read-back."""
+    steps = [(lead, False) for lead in leads] + [(lead, True) for lead in leads]
+    for k, (lead, ctrl) in enumerate(steps):
+        due = start + k * gap
+        if ctrl:
+            addr = m.REG_CTRL
+            data = k % 2
+            case.at(due - 120)
+            case.write(addr, 1 - data)
+        else:
+            word = 248 + k % 8
+            addr = m.REG_TABLE + 4 * word
+            data = 0xC0DE_0000 | (k << 8) | word
+        case.at(due)
+        case.write(addr, data, any_resp=True, due=due)
+        fall = due + lead
+        case.reset_cfg(fall, length)
+        case.at(fall + length + 40)
+        case.read(addr, mode=READ_SHADOW)
+        if not ctrl:
+            case.read(m.REG_CTRL, mode=READ_SHADOW)
+    case.sync()
+
+
 def read_back_table(case):
     for n in range(256):
         case.read(m.REG_TABLE + 4 * n, mode=READ_SHADOW)
@@ -1157,7 +1265,7 @@ def read_back_table(case):
 
 def run_reset(kind):
     name = "reset_" + kind
-    case = Case(name, seed={"core": 81, "cfg": 83, "both": 89}[kind], length=190_000)
+    case = Case(name, seed={"core": 81, "cfg": 83, "both": 89}[kind], length=200_000 if kind == "cfg" else 190_000)
     case.allow_optional = True
     case.notes_allowed = ("report (4, 4) on the port",)
     case.timer(40 * m.SLOT_CHIPS - 200)
@@ -1243,6 +1351,15 @@ def run_reset(kind):
     read_back_table(case)
     case.read(m.REG_CONFIG, m.CONFIG_VALUE)
     case.read(m.REG_ID, m.ID_VALUE)
+
+    # the configuration reset swept over the handshakes of a write presented at its due cycle
+    # The reset falls from 6 clk_core cycles before the due cycle to 10 after it. A write due while
+    # the reset is low is presented after its release. The read-back above ends by about 184,000 at
+    # the slowest access latency.
+    if kind == "cfg":
+        case.at(186_000)
+        case.note(7)
+        sweep_cut_write(case, 186_000, range(-6, 11))
     case.end(2000)
     return case
 

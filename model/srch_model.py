@@ -652,6 +652,7 @@ class Sim:
         self.mq = deque()
         self.port_busy = None
         self.readout_waiters = []
+        self.held = None
 
     def reserve(self):
         return REPORT_WORDS * self.unreported_gaps + 1
@@ -783,6 +784,8 @@ class Sim:
             self.check_dropped()
 
     def check_dropped(self):
+        if self.held is not None:
+            return
         if self.dropped and self.free >= self.reserve():
             words = [header_word(0, 0, 0, DROPPED, 0, self.dropped)]
             self.dropped = 0
@@ -886,7 +889,7 @@ class Sim:
             time = self.now + self.p.draw("resume")
             self.pending = (job, time)
             self.at(time, self.resume, job, self.world)
-        elif self.normal_q:
+        elif self.normal_q and self.held is None:
             job = self.normal_q[0]
             time = self.now + self.p.draw("start")
             self.pending = (job, time)
@@ -1133,6 +1136,15 @@ class Sim:
     def finish(self, job, words, time):
         job.state = "done"
         job.epoch += 1
+
+        # hold a normal job's one-word report outside the array
+        # An OVERRUN or OVERLAP report without room (F >= R) waits for it after the array is free,
+        # and no normal job starts until it is queued.
+        status = (words[0] >> 12) & 0xF
+        if not job.d.gap and status in (OVERRUN, OVERLAP) and self.free < self.reserve():
+            self.held = Report(words, time)
+            self.at(time, self.job_done, job, self.world)
+            return
         self.free -= len(words)
         self.at(time, self.enqueue, Report(words, time, gap_job=bool(job.d.gap)), self.world)
         self.at(time, self.job_done, job, self.world)
@@ -1154,12 +1166,21 @@ class Sim:
         self.space_changed()
 
     def space_changed(self):
+        released = self.held is not None and self.free >= self.reserve()
+        if released:
+            report = self.held
+            self.held = None
+            self.free -= 1
+            report.time = self.now + self.p.draw("report")
+            self.at(report.time, self.enqueue, report, self.world)
         self.check_dropped()
         waiting = self.readout_waiters
         self.readout_waiters = []
         for job in waiting:
             if job.state == "readout_wait" and self.running is job:
                 self.readout_gate(job)
+        if released:
+            self.try_start()
 
     def kick_port(self):
         if self.port_busy is not None or not self.mq:

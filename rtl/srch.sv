@@ -230,6 +230,7 @@ module srch #(
     .cg_phase(cg_phase),
     .cg_ready(cg_ready),
     .cg_step(cg_step),
+    .cg_abort(abort),
     .cg_chips(cg_chips),
     .tbl_req(tbl_req),
     .tbl_addr(tbl_addr),

@@ -64,6 +64,7 @@ module srch_cfg
   logic        core_running;
   logic        local_error;
   logic        core_idle;
+  logic        request_held;
 
   logic        req_toggle;
   logic        req_live;
@@ -109,6 +110,9 @@ module srch_cfg
   // configuration reset.
   assign core_idle = (ack_toggle == req_toggle) && !core_busy;
 
+  // complete the handshake
+  assign request_held = req_write ? (cfg_awvalid && cfg_wvalid) : cfg_arvalid;
+
   // refuse writes to read-only registers
   // A request that reaches WAIT is mapped, so req_word[8] low means a register word.
   assign ro_write = req_write && !req_word[8] && (req_word[2:0] != 3'd2);
@@ -146,11 +150,15 @@ module srch_cfg
             local_error <= !mapped(cfg_araddr[11:5]) || !core_running;
           end
         end
+        // A master drops its valids only in reset, so an access whose valids fell never
+        // transferred and is dropped before it reaches the core.
         HANDSHAKE: begin
           cfg_awready <= 1'b0;
           cfg_wready <= 1'b0;
           cfg_arready <= 1'b0;
-          if (local_error) begin
+          if (!request_held) begin
+            state <= IDLE;
+          end else if (local_error) begin
             state <= RESPOND;
             cfg_bvalid <= req_write;
             cfg_bresp <= RESP_SLVERR;

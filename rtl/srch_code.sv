@@ -12,6 +12,7 @@ module srch_code (
   input  logic [15:0] cg_phase,
   output logic        cg_ready,
   input  logic        cg_step,
+  input  logic        cg_abort,
   output logic [63:0] cg_chips,
   input  logic        tbl_req,
   input  logic [7:0]  tbl_addr,
@@ -367,12 +368,14 @@ module srch_code (
   assign last_read = &read_chip[5:0] && (is_syncdl || read_chip[6]);
   assign array_read = reading && outstanding != PREFETCH;
 
+  // stop reading when the array aborts the batch
+  // An aborted batch takes no more steps, and its reads would hold off table writes until the next load.
   always_ff @(posedge clk)
     if (!rst_n)
       reading <= 1'b0;
     else if (cg_load)
       reading <= cg_type == TYPE_SYNCDL || cg_type == TYPE_MIDAMBLE;
-    else if (array_read && last_read)
+    else if (cg_abort || (array_read && last_read))
       reading <= 1'b0;
 
   always_ff @(posedge clk)

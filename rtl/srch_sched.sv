@@ -689,12 +689,18 @@ module srch_sched #(
   // other requests keep out of the two cycles before a descriptor decision.
   logic engine_request;
   logic engine_need_room;
-  logic engine_need_word;
+  logic engine_hand_off;
   logic signed [5:0] engine_delta;
   logic engine_push;
   report_t engine_entry;
   logic engine_room;
   logic engine_grant;
+  logic fail_hand;
+  logic fail_wait;
+  logic [2:0] fail_status;
+  logic [2:0] fail_kind;
+  logic [7:0] fail_id;
+  logic fail_grant;
   logic dropped_request;
   logic dropped_grant;
   logic dropped_pending;
@@ -714,13 +720,15 @@ module srch_sched #(
 
   assign fifo_full = (fifo_write[2:0] == fifo_read[2:0]) && (fifo_write[3] != fifo_read[3]);
   assign fifo_empty = fifo_write == fifo_read;
-  assign engine_room = engine_need_room ? avail >= READOUT_ROOM : (!engine_need_word || avail != '0);
+  assign engine_room = engine_need_room ? avail >= READOUT_ROOM : !engine_hand_off;
   assign others_allowed = !input_claim && !change_pending;
   assign engine_grant = engine_request && others_allowed && engine_room && !(engine_push && fifo_full)
                         && !(engine_need_room && (sorter_busy || preempt));
   assign missed_grant = missed_request && others_allowed && !engine_grant && !fifo_full;
+  assign fail_grant = fail_wait && others_allowed && !engine_grant && !missed_grant && !fifo_full && avail != '0;
   assign dropped_request = dropped != '0 && !dropped_pending;
-  assign dropped_grant = dropped_request && others_allowed && !engine_grant && !missed_grant && !fifo_full && avail != '0;
+  assign dropped_grant = dropped_request && others_allowed && !engine_grant && !missed_grant && !fail_grant
+                         && !fifo_full && avail != '0;
   assign missed_job = gap_job[missed_index];
 
   always_comb begin
@@ -749,10 +757,39 @@ module srch_sched #(
       fifo_entry.gap = 1'b1;
       fifo_entry.kind = missed_job.kind;
       fifo_entry.id = missed_job.id;
+    end else if (fail_grant) begin
+      avail_delta = -6'sd1;
+      fifo_push = 1'b1;
+      fifo_entry.status = fail_status;
+      fifo_entry.kind = fail_kind;
+      fifo_entry.id = fail_id;
     end else if (dropped_grant) begin
       avail_delta = -6'sd1;
       fifo_push = 1'b1;
       fifo_entry.status = STATUS_DROPPED[2:0];
+    end
+  end
+
+  // hold a normal job's failure report until the queue has room
+  // The job leaves the array at once, so a gap job can start while the report waits. No normal
+  // job starts meanwhile, which keeps a single report waiting.
+  assign fail_hand = engine_request && engine_hand_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_wait <= 1'b0;
+    end else if (fail_hand) begin
+      fail_wait <= 1'b1;
+    end else if (fail_grant) begin
+      fail_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fail_hand) begin
+      fail_status <= engine_entry.status;
+      fail_kind <= engine_entry.kind;
+      fail_id <= engine_entry.id;
     end
   end
 
@@ -847,7 +884,8 @@ module srch_sched #(
     end else begin
       avail <= 9'(10'(avail) + 10'(rpt_valid && rpt_ready) + 10'(avail_change));
       avail_change <= avail_delta;
-      change_pending <= (input_commit && (accept_gap || reject_report)) || engine_grant || missed_grant || dropped_grant;
+      change_pending <= (input_commit && (accept_gap || reject_report)) || engine_grant || missed_grant || fail_grant
+                        || dropped_grant;
       if (fifo_push) begin
         fifo_write <= fifo_write + 4'd1;
       end
@@ -1024,7 +1062,8 @@ module srch_sched #(
   // pick the next job
   assign take_gap = engine_state == ENG_IDLE && idle && gap_ready_any;
   assign take_saved = engine_state == ENG_IDLE && idle && !gap_ready_any && save_valid;
-  assign take_normal = engine_state == ENG_IDLE && idle && !gap_ready_any && !save_valid && normal_count != '0;
+  assign take_normal = engine_state == ENG_IDLE && idle && !gap_ready_any && !save_valid && !fail_wait
+                       && normal_count != '0;
   assign take_any = take_gap || take_saved || take_normal;
 
   always_comb begin
@@ -1056,13 +1095,14 @@ module srch_sched #(
 
   // request queue room
   // A request is set on the way into ENG_READY, ENG_RELEASE, ENG_REPORT or ENG_FAIL and
-  // cleared by its grant, so the grant does not wait for a decode of the engine state.
+  // cleared by its grant, or by the hand-off of a normal job's failure report, so the grant
+  // does not wait for a decode of the engine state.
   logic engine_clear;
   logic engine_raise;
   logic engine_request_load;
   logic engine_request_clk;
 
-  assign engine_clear = engine_grant || (engine_state == ENG_READY && preempt);
+  assign engine_clear = engine_grant || fail_hand || (engine_state == ENG_READY && preempt);
   assign engine_raise = (readout_enter && !run_job.gap) || release_enter || report_enter || fail_enter;
   assign engine_request_load = rst_n && !engine_clear && engine_raise;
 
@@ -1088,24 +1128,24 @@ module srch_sched #(
     if (engine_request_load) begin
       if (readout_enter && !run_job.gap) begin
         engine_need_room <= 1'b1;
-        engine_need_word <= 1'b0;
+        engine_hand_off <= 1'b0;
         engine_delta <= -6'sd17;
         engine_push <= 1'b0;
       end else if (release_enter) begin
         engine_need_room <= 1'b0;
-        engine_need_word <= 1'b0;
+        engine_hand_off <= 1'b0;
         engine_delta <= 6'sd17;
         engine_push <= 1'b0;
       end else if (report_enter) begin
         engine_need_room <= 1'b0;
-        engine_need_word <= 1'b0;
+        engine_hand_off <= 1'b0;
         engine_delta <= 6'sd16 - signed'({1'b0, run_entries});
         engine_push <= 1'b1;
         engine_entry <= {STATUS_DONE[2:0], run_job.gap, run_job.kind, run_job.id, run_entries};
       end else begin
         engine_need_room <= 1'b0;
-        engine_need_word <= !run_job.gap;
-        engine_delta <= run_job.gap ? 6'sd16 : -6'sd1;
+        engine_hand_off <= !run_job.gap;
+        engine_delta <= 6'sd16;
         engine_push <= 1'b1;
         engine_entry <= {fail_next, run_job.gap, run_job.kind, run_job.id, 5'd0};
       end
@@ -1626,7 +1666,7 @@ module srch_sched #(
         end
 
         ENG_FAIL: begin
-          if (engine_grant) begin
+          if (engine_grant || fail_hand) begin
             run_valid <= 1'b0;
             engine_state <= ENG_IDLE;
           end
