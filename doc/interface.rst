@@ -399,7 +399,7 @@ Start and periods
 
 When a job starts, its region is compared with the region of the saved job, if there is one. Overlapping regions, or two SSC jobs (which share the hypotheses), end the starting job with status OVERLAP.
 
-A normal job's anchor A is the latest tick of its kind at its start. Before the first tick of its kind after a core reset, a normal job takes sample 0 and slot number 0 as its anchor. A gap job's anchor A is the number of the first sample that arrives in or after the cycle in which tmr_time first shows anchor_time. It is latched only while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
+A normal job's anchor A is the latest tick of its kind at its start. Before the first tick of its kind after a core reset, a normal job takes sample 0 and slot number 0 as its anchor. A normal job that arrives with the array free, no job saved, both queues empty and no OVERRUN or OVERLAP report waiting for room takes as its anchor the latest tick of its kind up to five cycles after its job_last. A gap job's anchor A is the number of the first sample that arrives in or after the cycle in which tmr_time first shows anchor_time. It is latched only while the descriptor is queued or running, and the job waits for it. Period 0's base is B(0) = A + offset, and B(k + 1) = B(k) + P. The slot number of period 0 is the one latched with the anchor's slot tick (a gap job uses the latest slot tick at its anchor), and each period adds one modulo 15.
 
 Each period runs N = ceil(positions / Q) batches, and batch b evaluates positions b x Q to b x Q + Q - 1, starting at sample F(b) = B(k) + b x Q. Lanes beyond the last position are masked. Three rules tie the batches to capture. In them C is the number of captured samples (every sample below C is in the ring), and each difference is taken modulo 12,582,912. A difference of half that or more means that the sample lies ahead of capture, and the batch waits.
 
