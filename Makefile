@@ -196,7 +196,7 @@ LAYOUT_SETTINGS = $(FLOW_SETTINGS) PYTHON=$(PYTHON) CELL_LIB_FAST=$(CELL_LIB_FAS
 LAYOUT_COMMON = $(FLOW_COMMON) flow/scenes.tcl $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/6_groute.odb FORCE
-	@$(STAMP) $@ --files flow/cts.tcl flow/tie_share.tcl flow/clock_nets.tcl $(PNR_HOOKS) flow/clock_report.tcl flow/skew_groups.tcl flow/post_cts.tcl \
+	@$(STAMP) $@ --files flow/cts.tcl flow/tie_share.tcl flow/tie_mend.tcl flow/clock_nets.tcl $(PNR_HOOKS) flow/clock_report.tcl flow/skew_groups.tcl flow/post_cts.tcl \
 		flow/route_layers.tcl $(LAYOUT_COMMON) \
 		$(BUILD_DIR)/6_groute.odb --values "$(LAYOUT_SETTINGS)"
 
@@ -219,7 +219,7 @@ $(BUILD_DIR)/4_shift.odb: $(BUILD_DIR)/shift.key | $(LOG_DIR)
 ROUTE_TIME_LIMIT := 3000
 
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/4_shift.odb FORCE
-	@$(STAMP) $@ --files flow/route.tcl flow/clock_nets.tcl flow/check_clock_routing.py $(PNR_HOOKS) flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ --files flow/route.tcl flow/tie_mend.tcl flow/clock_nets.tcl flow/check_clock_routing.py $(PNR_HOOKS) flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl \
 		$(LAYOUT_COMMON) $(BUILD_DIR)/4_shift.odb --values "$(LAYOUT_SETTINGS)" $(ROUTE_TIME_LIMIT)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
@@ -228,7 +228,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(LOG_DIR)
 		$(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log)
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ --files flow/eco.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/clock_nets.tcl \
+	@$(STAMP) $@ --files flow/eco.tcl flow/tie_mend.tcl flow/post_cts.tcl flow/route_layers.tcl flow/clock_report.tcl flow/skew_groups.tcl flow/clock_nets.tcl \
 		flow/check_clock_routing.py $(PNR_HOOKS) $(LAYOUT_COMMON) $(BUILD_DIR)/5_route.odb --values "$(LAYOUT_SETTINGS)"
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.key | $(LOG_DIR)

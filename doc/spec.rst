@@ -504,7 +504,7 @@ The 512-word read sets the period. The macro's access time at the slow corner is
 
 The macro inputs' hold time at the slow corner is 0.85 to 1.01 ns, so about 800 driven macro pins need hold padding of about two delay cells each. The cell budget carries them.
 
-The layout repairs hold with more margin than the constraints ask for, so that sign-off, whose extraction and port budgets differ a little from the layout's, finds at least 0.05 ns everywhere. The macro clock pins carry 0.1 ns more hold uncertainty in the layout's sessions, the 528 registers behind the data inputs 0.05 ns more (sign-off read the sample inputs 0.03 ns below the layout on a trial of release 2.1), and the route ECO repairs hold to 0.05 ns.
+The layout repairs hold with more margin than the constraints ask for, so that sign-off, whose extraction and port budgets differ a little from the layout's, finds at least 0.05 ns everywhere. The macro clock pins carry 0.1 ns more hold uncertainty in the layout's sessions, the registers behind the data inputs (534 in release 2.2) 0.05 ns more (sign-off read the sample inputs 0.03 ns below the layout on a trial of release 2.1), and the route ECO repairs hold to 0.05 ns.
 
 End-of-life set-up
 ------------------
@@ -749,7 +749,7 @@ Every flop of the kit has a reset pin, so each register without a reset takes RE
 * All pins of a tie net lie in one zone: one macro's channel strip (the register strips that placement fenced) or the open core.
 * The spare cells keep their own tie cells, which only the fanout limit binds.
 
-A tie net of eight pins over 70 um loads its tie cell with some 40 fF, far under the library's 0.3 pF default, and needs no buffer. Each shared tie net is dont_touch and each shared tie cell is fixed (FIRM) once legalized, so later repair neither splits nor moves them. The tie cells are shared behind the tree and not at placement: shared before it, they left the tree builder 11,000 more free sites, and the builder answered with a deeper trunk of drive-16 cells that drew 0.35 mW more than the tree of release 2.0. ``make check-ties`` holds the final layout to these rules, and the floorplan check applies them to the placed design too.
+A tie net of eight pins over 70 um loads its tie cell with some 40 fF, far under the library's 0.3 pF default, and needs no buffer. Each shared tie net is dont_touch and each shared tie cell is fixed (FIRM) once legalized, so later repair neither splits nor moves them. Legalizing still moves the loads, in the channel strips by up to some 10 um, so the flow measures every tie net again, from the pin points that the check uses, after the sharing and after the repairs of the routing step and of the route ECO. A net outside its span or zone keeps the loads that fit with its tie cell, and each other load gets a tie cell of its own beside it, on the side that keeps it in the load's zone. The flow stops if a net still breaks the rules after three rounds. The tie cells are shared behind the tree and not at placement: shared before it, they left the tree builder 11,000 more free sites, and the builder answered with a deeper trunk of drive-16 cells that drew 0.35 mW more than the tree of release 2.0. ``make check-ties`` holds the final layout to these rules, and the floorplan check applies them to the placed design too.
 
 Floorplan
 ---------

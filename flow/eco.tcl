@@ -7,6 +7,7 @@ source flow/clock_report.tcl
 source flow/route_layers.tcl
 source flow/skew_groups.tcl
 source flow/clock_nets.tcl
+source flow/tie_mend.tcl
 
 proc count_violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -89,6 +90,7 @@ proc repair_and_route {margin} {
   repair_timing -hold -hold_margin $::hold_margin
   detailed_placement
   check_placement -verbose
+  mend_tie_nets "route ECO"
   global_route -end_incremental
   detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
   reroute_clock_exceptions 5

@@ -4,6 +4,7 @@ source flow/setup.tcl
 source flow/scenes.tcl
 source flow/post_cts.tcl
 source flow/clock_report.tcl
+source flow/tie_mend.tcl
 
 # Route globally
 # The upper clock nets are held to the clock layers again in this session.
@@ -27,6 +28,10 @@ repair_timing -hold -hold_margin 0.03
 repair_failing_setup 0.02
 detailed_placement
 check_placement -verbose
+
+# Split the tie nets that the repairs took out of their span or zone
+# Legalizing behind the repairs moves the loads of the fixed tie cells.
+mend_tie_nets routing
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_slacks $report_dir/route_groute_wns.txt

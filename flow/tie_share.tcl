@@ -1,5 +1,7 @@
 # Shared tie cells
 
+source flow/tie_mend.tcl
+
 proc tie_curve_index {x y} {
   set index 0
   for {set side [expr {1 << 15}]} {$side > 0} {set side [expr {$side >> 1}]} {
@@ -17,23 +19,6 @@ proc tie_curve_index {x y} {
   return $index
 }
 
-proc tie_zone {inst x y channels} {
-  set block [ord::get_db_block]
-  if {[[$inst getMaster] isBlock]} {
-    set group [$block findGroup [$inst getName]_pins]
-    return [expr {$group ne "NULL" ? "fence [$group getName]" : "channel [$inst getName]"}]
-  }
-  if {[$inst getGroup] ne "NULL"} {
-    return "fence [[$inst getGroup] getName]"
-  }
-  foreach {name x0 y0 x1 y1} $channels {
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return "channel $name"
-    }
-  }
-  return core
-}
-
 # Collect the register and macro pins on tie cells
 # Each load is keyed by its tie's value and by its zone: the fence it
 # belongs to, the macro channel strip it stands in, or the open core. Other
@@ -43,15 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set tie_fanout [flow_env TIE_FANOUT]
 set tie_cluster [expr {round([flow_env TIE_CLUSTER] * $dbu)}]
-set tie_limit [expr {round([flow_env TIE_SPAN] * $dbu)}]
-set channel_height [expr {round([flow_env MACRO_CHANNEL] * $dbu)}]
-set channels {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend channels [$inst getName] [$box xMin] [expr {[$box yMin] - $channel_height}] [$box xMax] [$box yMin]
-  }
-}
+set channels [tie_channels]
 array unset tie_loads
 set shared_loads 0
 set ties_before 0
@@ -83,12 +60,7 @@ foreach inst [$block getInsts] {
       if {![[$load_inst getMaster] isBlock] && ![[$load_inst getMaster] isSequential]} {
         continue
       }
-      lassign [$load getAvgXY] found x y
-      if {!$found} {
-        set box [$load_inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+      lassign [tie_pin_point $load] x y
       set zone [tie_zone $load_inst $x $y $channels]
       lappend tie_loads([list $master $zone]) [list $load $inst $x $y]
       incr shared_loads
@@ -214,58 +186,9 @@ foreach key [array names tie_loads] {
   array unset taken
 }
 
-# Legalize, and bring back tie cells that legalizing moved too far
-# A tie cell that ends outside its loads' zone or span goes onto the load
-# nearest the middle, once.
+# Legalize, and split the nets that legalizing took out of their span or zone
 detailed_placement
-for {set round 0} {$round < 2} {incr round} {
-  set faults 0
-  foreach net $shared_nets {
-    set xs {}
-    set ys {}
-    set zones {}
-    set places {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      lappend xs $x
-      lappend ys $y
-      lappend zones [tie_zone [$iterm getInst] $x $y $channels]
-      if {[$iterm isInputSignal]} {
-        lappend places [list $x $y [$iterm getInst]]
-      } else {
-        set tie [$iterm getInst]
-      }
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $tie_limit && [llength [lsort -unique $zones]] == 1} {
-      continue
-    }
-    incr faults
-    if {$round == 1} {
-      continue
-    }
-    set middle_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-    set middle_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-    lassign [lindex [lsort -integer -index 0 [lmap place $places {
-      list [expr {abs([lindex $place 0] - $middle_x) + abs([lindex $place 1] - $middle_y)}] {*}$place
-    }]] 0] _ x y nearest
-    if {[[$nearest getMaster] isBlock]} {
-      set y [expr {[[$nearest getBBox] yMin] - [$site getHeight]}]
-    }
-    $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] $y
-  }
-  if {$round == 0} {
-    log_step "$faults tie cells moved onto a load after legalizing"
-    detailed_placement
-  } else {
-    log_step "$faults tie nets still outside their zone or span"
-  }
-}
+set tie_splits [mend_tie_nets "tie sharing"]
 
 # Hold the tie cells in place
 # Later legalizing round the repairs moved a shared tie cell 37 um from its
@@ -278,5 +201,5 @@ foreach net $shared_nets {
   }
 }
 
-log_step [format "%d register and macro pins on %d tie cells shared out to %d, at most %d loads and %.1f um of half-perimeter each" \
-  $shared_loads $ties_before $ties_after $tie_fanout [expr {double($widest) / $dbu}]]
+log_step [format "%d register and macro pins on %d tie cells shared out to %d, at most %d loads and %.1f um of half-perimeter each, and %d more for nets split after legalizing" \
+  $shared_loads $ties_before $ties_after $tie_fanout [expr {double($widest) / $dbu}] $tie_splits]
