@@ -194,13 +194,14 @@ proc mend_tie_nets {stage} {
       $net setDoNotTouch 0
       foreach entry $split {
         lassign $entry iterm x zone
+        # Name the net apart from its cell, since a netlist keeps both in one namespace
         set index $added
-        while {[$block findInst [$tie getName]_split$index] ne "NULL" || [$block findNet [$tie getName]_split$index] ne "NULL"} {
+        while {[$block findInst [$tie getName]_split$index] ne "NULL" || [$block findNet [$tie getName]_split${index}_net] ne "NULL"} {
           incr index
         }
         set name [$tie getName]_split$index
         set new_tie [odb::dbInst_create $block [$tie getMaster] $name]
-        set new_net [odb::dbNet_create $block $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
         [tie_output $new_tie] connect $new_net
         $iterm disconnect
         $iterm connect $new_net
