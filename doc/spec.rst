@@ -749,7 +749,7 @@ Every flop of the kit has a reset pin, so each register without a reset takes RE
 * All pins of a tie net lie in one zone: one macro's channel strip (the register strips that placement fenced) or the open core.
 * The spare cells keep their own tie cells, which only the fanout limit binds.
 
-A tie net of eight pins over 70 um loads its tie cell with some 40 fF, far under the library's 0.3 pF default, and needs no buffer. Each shared tie net is dont_touch and each shared tie cell is fixed (FIRM) once legalized, so later repair neither splits nor moves them. Legalizing still moves the loads, in the channel strips by up to some 10 um, so the flow measures every tie net again, from the pin points that the check uses, after the sharing and after the repairs of the routing step and of the route ECO. A net outside its span or zone keeps the loads that fit with its tie cell, and each other load gets a tie cell of its own beside it, on the side that keeps it in the load's zone. The flow stops if a net still breaks the rules after three rounds. The tie cells are shared behind the tree and not at placement: shared before it, they left the tree builder 11,000 more free sites, and the builder answered with a deeper trunk of drive-16 cells that drew 0.35 mW more than the tree of release 2.0. ``make check-ties`` holds the final layout to these rules, and the floorplan check applies them to the placed design too.
+A tie net of eight pins over 70 um loads its tie cell with some 40 fF, far under the library's 0.3 pF default, and needs no buffer. Each shared tie net is dont_touch and each shared tie cell is fixed (FIRM) once legalized, so later repair neither splits nor moves them. Legalizing still moves the loads, in the channel strips by up to some 10 um, so the flow measures every tie net again, from the pin points that the check uses (the centre of each pin's first shape), after the sharing and after the repairs of the routing step and of the route ECO. A net outside its span or zone keeps the loads that fit with its tie cell, and each other load gets a tie cell of its own beside it, on the side that keeps it in the load's zone. The flow stops if a net still breaks the rules after three rounds. The tie cells are shared behind the tree and not at placement: shared before it, they left the tree builder 11,000 more free sites, and the builder answered with a deeper trunk of drive-16 cells that drew 0.35 mW more than the tree of release 2.0. ``make check-ties`` holds the final layout to these rules, and the floorplan check applies them to the placed design too.
 
 Floorplan
 ---------

@@ -28,14 +28,9 @@ def lef_pins(paths):
     for path in paths:
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", open(path).read(), re.M | re.S):
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
-                # take the middle of the box around all of the pin's shapes
-                boxes = [[float(value) for value in box]
-                         for box in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)]
-                if boxes:
-                    x0 = min(box[0] for box in boxes)
-                    y0 = min(box[1] for box in boxes)
-                    x1 = max(box[2] for box in boxes)
-                    y1 = max(box[3] for box in boxes)
+                box = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
+                if box:
+                    x0, y0, x1, y1 = (float(value) for value in box.groups())
                     pins[(name, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
                 if direction:

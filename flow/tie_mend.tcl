@@ -1,12 +1,12 @@
 # Tie net rules
 
 # Place a pin as the tie check does
-# The check takes the middle of the box around the pin's shapes, so the flow
-# measures spans and zones from the same point.
+# The check takes the centre of the pin's first shape, so the flow measures
+# spans and zones from the same point.
 proc tie_pin_point {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  set box [[$iterm getMTerm] getBBox]
+  set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set orient [$inst getOrient]
