@@ -169,7 +169,7 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.key | $(LOG_DIR)
 	@$(FLOW_SETTINGS) FLOW_DB=$(BUILD_DIR)/2_floorplan.odb $(call pnr_run,flow/scan_swap.tcl,$(LOG_DIR)/3_scan.log)
 
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/3_scan.odb FORCE
-	@$(STAMP) $@ --files flow/place.tcl $(FLOW_COMMON) $(BUILD_DIR)/3_scan.odb --values "$(FLOW_SETTINGS)"
+	@$(STAMP) $@ --files flow/place.tcl flow/tie_mend.tcl $(FLOW_COMMON) $(BUILD_DIR)/3_scan.odb --values "$(FLOW_SETTINGS)"
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key | $(LOG_DIR)
 	@echo "flow: place (log $(LOG_DIR)/4_place.log)"

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/clock_report.tcl
+source flow/tie_mend.tcl
 
 # One tie cell for each load
 # Every flop of the kit has a reset pin, and synthesis ties the pins of the
@@ -156,6 +157,11 @@ foreach inst [$block getInsts] {
 log_step "$moved tie cells put at their loads"
 detailed_placement
 check_placement -verbose
+
+# Split the tie nets that legalizing took out of their span or zone
+# A tie cell at a macro pin near the macro's corner can be pushed out of the
+# channel strip, as net144 of the first placement of release 2.2 was.
+mend_tie_nets placement
 
 # Report placed timing
 # Clocks are ideal until the tree is built. The slow corner carries the
