@@ -187,6 +187,9 @@ proc reroute_clock_exceptions {rounds} {
         [expr {($round % 2 ? 1 : -1) * $round * 3 * $step}]]
       detailed_placement
       foreach inst $moved {
+        $inst setPlacementStatus PLACED
+      }
+      foreach inst $moved {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
@@ -202,18 +205,51 @@ proc reroute_clock_exceptions {rounds} {
       }
     }
     log_step "round $round: [llength $names] clock nets routed again: [join $names {, }]"
+    set obstructions [obstruct_clock_pieces $::report_dir/clock_check_pieces.txt]
     global_route -start_incremental
     global_route -end_incremental
     detailed_route -droute_time_limit [flow_env ROUTE_TIME_LIMIT] -verbose 1
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
   # Leave what is left to the clock-routing check of the final layout
   log_step "clock nets still off their rule after $rounds rounds, listed in $::report_dir/clock_check.txt"
   return [llength $names]
 }
 
+# Keep the router off the tracks where it dropped the rule
+# A piece on the clock layers at the default width lies where the rule does
+# not fit. On the first layout of release 2.2 one ran 116 um along the die's
+# west edge beside the macro column, and moving cells never changed it. An
+# obstruction over the piece, grown by the rule's width and spacing, holds
+# for one reroute and sends the net another way.
+proc obstruct_clock_pieces {file} {
+  set listing [open $file]
+  set lines [split [string trim [read $listing]] "\n"]
+  close $listing
+  set dbu [$::block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set obstructions {}
+  foreach line $lines {
+    lassign $line name layer x1 y1 x2 y2
+    if {$layer ni {Metal4 Metal5}} {
+      continue
+    }
+    set margin 0.82
+    lappend obstructions [odb::dbObstruction_create $::block [$tech findLayer $layer] \
+      [expr {round((min($x1, $x2) - $margin) * $dbu)}] [expr {round((min($y1, $y2) - $margin) * $dbu)}] \
+      [expr {round((max($x1, $x2) + $margin) * $dbu)}] [expr {round((max($y1, $y2) + $margin) * $dbu)}]]
+  }
+  return $obstructions
+}
+
 # Move the cell nearest each piece along its row
 # The cell is the one of the net whose pin lies closest to the piece. A
-# macro or a port stays where it is.
+# macro or a port stays where it is. The moved cell is held while legalizing,
+# so that its neighbours make room: in a full row the legalizer otherwise put
+# a clock gate of the first layout of release 2.2 back in its old place in
+# every round, beside the via stack of a power strap.
 proc move_piece_cells {file offset} {
   set listing [open $file]
   set lines [split [string trim [read $listing]] "\n"]
@@ -243,6 +279,7 @@ proc move_piece_cells {file offset} {
     }
     lassign [$nearest getLocation] cell_x cell_y
     $nearest setLocation [expr {$cell_x + $offset}] $cell_y
+    $nearest setPlacementStatus FIRM
     lappend moved $nearest
   }
   return $moved
