@@ -347,6 +347,48 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 23
      - 0 (sign-off drc, and the extra rules)
      - 55.8%
+   * - 2.2-1, the repaired RTL on release 2.1's flow
+     - every stage, the whole sign-off and every own check; make check-ties failed on three tie nets
+     - +0.293 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 2
+     - 0 (sign-off drc)
+     - 56.2%
+   * - 2.2-2, tie nets mended after the sharing and the repairs
+     - every stage; the sign-off's netlist reads stopped on a split tie cell and net of one name
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - 2.2-3, split tie nets named apart
+     - every stage; the sign-off passed through the macros check and was stopped once the placed design's check failed (net144)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - 2.2-4, tie nets of placement mended too, commit 6faabb5 (make signoff)
+     - every stage, the whole sign-off and every own check; the clock-routing check failed on two nets
+     - +0.181 (sign-off)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 1
+     - 0 (sign-off drc)
+     - 56.1%
+   * - 2.2-5, obstructions over lost clock rules, moved cells held, commit bc027e2 (make signoff)
+     - every stage, the whole sign-off and every own check
+     - RUN5_SETUP (sign-off)
+     - 0
+     - RUN5_HOLD (sign-off, fast)
+     - RUN5_OVERFLOW
+     - 0 (sign-off drc)
+     - RUN5_UTIL
+
+Runs 2.2-1 to 2.2-5 lay out the RTL with the three port repairs of release 2.2 (runs/ports_2_2.rst). The overflow column gives the routing step's first global route.
 
 Run 2.0-1 failed the sign-off's slew limit on one pin (0.627 ns against 0.6 ns at the slow corner, on a repair buffer's input). The ECO had found nothing to repair by its own limits and skipped its round for pins over 0.45 ns on the extracted wires, which 15 pins were. That count now starts the repair too, and run 2.0-2 passed electrical. A mutant check of the same RTL could not model the per-entry gated arrays, which it read as memories with several write clocks, so it proved no survivor invisible; the banks became packed arrays before the sign-off of 113590e.
 
@@ -407,3 +449,9 @@ Records
      - release 2.0: the sign-off with the release bars, the reports and the views on one fresh clone, the extra DRC rules
    * - area_2_1.rst
      - release 2.1: tie cells shared behind the clock tree, setup repair on global routes confined to failing paths, hold margins for the sign-off's port budgets, the buffer classes
+   * - release_2_1.rst
+     - release 2.1: the sign-off with the release bars, the reports and the views on one fresh clone
+   * - ports_2_2.rst
+     - release 2.2: the three port repairs and their scenes, the tie nets measured again after each repair, obstructions over lost clock rules
+   * - release_2_2.rst
+     - release 2.2: the sign-off with the release bars, the reports and the views on one fresh clone

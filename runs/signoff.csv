@@ -1,21 +1,21 @@
 name,figure,value
-srch,bench_preempt_cycles,15
+srch,bench_preempt_cycles,35
 srch,bench_step1_cycles,54784
-srch,cell_area_um2,1.27811e+06
-srch,cell_power_mw,20.4598
+srch,cell_area_um2,1.28111e+06
+srch,cell_power_mw,21.1641
 srch,core_area_um2,4.4177e+06
 srch,die_area_um2,4.53618e+06
 srch,die_aspect,1.50035
 srch,excepted_endpoints,8
 srch,exceptions,8
-srch,hold_slack_ns,0.062745
+srch,hold_slack_ns,0.071127
 srch,max_delays_ns,8.68
 srch,period_ns,8.68
-srch,power_mw,22.0299
-srch,setup_slack_ns,0.217701
-srch,synth_cells,55888
-srch,timed_endpoints,46188
-srch,wire_length_um,4.54144e+06
+srch,power_mw,22.7343
+srch,setup_slack_ns,0.183991
+srch,synth_cells,55911
+srch,timed_endpoints,46248
+srch,wire_length_um,4.57036e+06
 srch_eco1,bench_preempt_cycles,15
 srch_eco1,bench_step1_cycles,54784
 srch_eco1,cell_area_um2,1.35144e+06
