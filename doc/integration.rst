@@ -75,7 +75,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Its standard
 
 You feed the block from horizontal TopMetal2 straps that cross its TopMetal1 straps, with TopVia2 at every crossing. Sign-off placed the feed points where such straps cross, 151.2 um apart for each net, with the first VDD strap at y = 86.94 um and the first VSS strap at y = 162.54 um above the block's lower edge. A chip grid at that pitch or finer matches what was signed off. A sparser one raises the drop inside the block.
 
-Static IR drop inside the block is held to 2% of the supply per rail, measured from those feed points at the block's power on its simulated workload. Give the block that 2% of each rail in the chip's IR budget, on top of the drop of the chip's own grid up to the feed points. In the workload at the typical corner, releases 2.0 and 2.1 draw 22.0 mW: 20.4 mW in their standard cells and about 1.6 mW in their SRAMs, the latter estimated from the SRAM datasheets (Cell searcher specification, Power). Most of its registers sit behind clock gates, so the block's current follows its activity: expect a step in supply current when a search starts after an idle period. The block's grid is also held to the current-density limits of the technology LEF. The measured drop and current density are in the IR and current-density reports.
+Static IR drop inside the block is held to 2% of the supply per rail, measured from those feed points at the block's power on its simulated workload. Give the block that 2% of each rail in the chip's IR budget, on top of the drop of the chip's own grid up to the feed points. In the workload at the typical corner, release 2.2 draws 22.7 mW: 21.2 mW in its standard cells and about 1.6 mW in its SRAMs, the latter estimated from the SRAM datasheets (Cell searcher specification, Power). Releases 2.0 and 2.1 drew 22.0 mW. Most of its registers sit behind clock gates, so the block's current follows its activity: expect a step in supply current when a search starts after an idle period. The block's grid is also held to the current-density limits of the technology LEF. The measured drop and current density are in the IR and current-density reports.
 
 Clocks
 ------
@@ -177,7 +177,7 @@ The block carries 48 clusters of spare cells for a functional fix in the metal l
 Metal revisions
 ---------------
 
-Two register revisions of the block exist. Revision 0 is release 1.1. Revision 1 is release 1.2, a metal-only change of the 1.1 layout on its spare cells, with the same outline and pins, release 2.0, a new layout with the same outline and pins whose RTL holds the change, and release 2.1, a new layout of release 2.0's RTL with fewer cells. The change is in the configuration unit alone. A write to a read-only register has no effect on either revision, but it completes with SLVERR on revision 1 and, outside a core reset, with OKAY on revision 0, so on revision 1 software can see from the response that such a write did nothing.
+Two register revisions of the block exist. Revision 0 is release 1.1. Revision 1 is release 1.2, a metal-only change of the 1.1 layout on its spare cells, with the same outline and pins, release 2.0, a new layout with the same outline and pins whose RTL holds the change, release 2.1, a new layout of release 2.0's RTL with fewer cells, and release 2.2, a new layout whose RTL repairs three faults at the ports. The change is in the configuration unit alone. A write to a read-only register has no effect on either revision, but it completes with SLVERR on revision 1 and, outside a core reset, with OKAY on revision 0, so on revision 1 software can see from the response that such a write did nothing.
 
 Software tells the parts apart by CONFIG[19:16], which reads 0 on revision 0 and 1 on revision 1. Take the field from a read that completes with OKAY, because a read during a core reset returns 0 with SLVERR. The interface description gives the field and the write policy of each revision (Interface, Metal revisions).
 

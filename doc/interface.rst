@@ -571,7 +571,7 @@ The slave handles one access at a time. A write needs both the address and the d
 Metal revisions
 ~~~~~~~~~~~~~~~
 
-Revision 1 is a metal-only change of the revision 0 layout, made on its spare cells. The two revisions differ only in CONFIG[19:16], which tells them apart, and in the response to a write to an RO register. Release 2.0 is a new layout whose registers behave exactly as revision 1's, so its CONFIG[19:16] also reads 1.
+Revision 1 is a metal-only change of the revision 0 layout, made on its spare cells. The two revisions differ only in CONFIG[19:16], which tells them apart, and in the response to a write to an RO register. Releases 2.0, 2.1 and 2.2 are new layouts whose registers behave exactly as revision 1's, so their CONFIG[19:16] also reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +585,7 @@ Revision 1 is a metal-only change of the revision 0 layout, made on its spare ce
      - 0
      - no effect, OKAY
    * - 1
-     - 1.2, 2.0
+     - 1.2, 2.0, 2.1, 2.2
      - 1
      - no effect, SLVERR
 

@@ -380,13 +380,13 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 0 (sign-off drc)
      - 56.1%
    * - 2.2-5, obstructions over lost clock rules, moved cells held, commit bc027e2 (make signoff)
-     - every stage, the whole sign-off and every own check
-     - RUN5_SETUP (sign-off)
+     - every stage, the whole sign-off and every own check; the extra DRC rules alone on the same layout
+     - +0.184 (sign-off)
      - 0
-     - RUN5_HOLD (sign-off, fast)
-     - RUN5_OVERFLOW
-     - 0 (sign-off drc)
-     - RUN5_UTIL
+     - +0.071 (sign-off, fast)
+     - 1
+     - 0 (sign-off drc, and the extra rules)
+     - 56.1%
 
 Runs 2.2-1 to 2.2-5 lay out the RTL with the three port repairs of release 2.2 (runs/ports_2_2.rst). The overflow column gives the routing step's first global route.
 
