@@ -183,12 +183,13 @@ proc reroute_clock_exceptions {rounds} {
     }
     set nets [lmap name $names { $::block findNet $name }]
     if {$round > 0} {
-      set moved [move_piece_cells $::report_dir/clock_check_pieces.txt \
+      set held [move_piece_cells $::report_dir/clock_check_pieces.txt \
         [expr {($round % 2 ? 1 : -1) * $round * 3 * $step}]]
       detailed_placement
-      foreach inst $moved {
-        $inst setPlacementStatus PLACED
+      foreach {inst status} $held {
+        $inst setPlacementStatus $status
       }
+      set moved [dict keys $held]
       foreach inst $moved {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
@@ -249,7 +250,8 @@ proc obstruct_clock_pieces {file} {
 # macro or a port stays where it is. The moved cell is held while legalizing,
 # so that its neighbours make room: in a full row the legalizer otherwise put
 # a clock gate of the first layout of release 2.2 back in its old place in
-# every round, beside the via stack of a power strap.
+# every round, beside the via stack of a power strap. Each moved cell is
+# returned with its placement status, which the caller restores.
 proc move_piece_cells {file offset} {
   set listing [open $file]
   set lines [split [string trim [read $listing]] "\n"]
@@ -274,13 +276,13 @@ proc move_piece_cells {file offset} {
         set nearest_distance $distance
       }
     }
-    if {$nearest eq "" || $nearest in $moved} {
+    if {$nearest eq "" || [dict exists $moved $nearest]} {
       continue
     }
     lassign [$nearest getLocation] cell_x cell_y
+    dict set moved $nearest [$nearest getPlacementStatus]
     $nearest setLocation [expr {$cell_x + $offset}] $cell_y
     $nearest setPlacementStatus FIRM
-    lappend moved $nearest
   }
   return $moved
 }
