@@ -449,6 +449,7 @@ FORCE:
 # Benches
 include tb/bench.mk
 include tb/long.mk
+include tb/faults.mk
 include tools/sim.mk
 
 # Pictures
@@ -496,7 +497,7 @@ CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 ci:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-	$(MAKE) prove-survivors bench-long test-bench-long
+	$(MAKE) prove-survivors bench-long test-bench-long test-bench-pause
 	$(MAKE) ci-flow
 	$(CI_SIGNOFF) --early $(BUILD_DIR)/srch_placed.def -j 8 --out build/signoff-early
 	$(MAKE) sim-scan sim-xcheck

@@ -67,6 +67,7 @@
       "+test=gap",
       "+test=errors",
       "+test=wrap",
+      "+test=pause",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it, the fifth the reading of release 2.0's clock gating, the sixth the reading of release 2.1's layout change, and the seventh three faults at the ports of release 2.1. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later read again for the cases in the second table. The change to 24 lanes was reviewed from the requirements, the specification and the interface description alone, and its findings are in the third table. The fourth table gives the change of metal revision 1 and the case that motivates it, the fifth the reading of release 2.0's clock gating, the sixth the reading of release 2.1's layout change, the seventh three faults at the ports of release 2.1, and the eighth a one-line fault of release 2.2's RTL that no test caught. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument. The last column says whether that run has been made on the current design, and with what result.
 
 Plan review
 -----------
@@ -516,3 +516,24 @@ Each case below is legal at the ports and broke a rule of the interface descript
      - gap (job 22 and the write to word 250)
      - met
 
+A fault that no test caught
+---------------------------
+
+The case below is a one-line change of release 2.2's RTL that all twelve bench runs passed, run on a copy of the RTL with the change. The RTL is not changed for it; the row gives the test that now refuses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - A group decoder that leaves PAUSED while upd_pause is still high (``if (!(!upd_pause))`` in rtl/srch_groups.sv) stays stopped for good when the job resumes after a stop of an odd number of cycles. The only stopped update in the bench, in wrap, lasted an even number, after which the fault shows at no port.
+     - medium
+     - A bench run whose eight group updates are each cut by a gap window at a different group boundary, and a make target that writes the fault into a copy of the RTL and passes only if that run fails it (tests/cases/README.rst).
+     - pause; make test-bench-pause
+     - met: pause passes on the RTL; with the fault it fails at its watchdog, job 1 never reporting

@@ -28,6 +28,7 @@ WCDMA_INTERVAL = 15
 TDSCDMA_INTERVAL = 45
 SLOT_CYCLES = 30 * m.SLOT_CHIPS
 SUBFRAME_CYCLES = 30 * m.SUBFRAME_CHIPS
+PAUSE_PERIODS = 8
 
 
 # code checks
@@ -1017,17 +1018,25 @@ def ssc_at_peak(expected, job_id, group, slot):
     return False
 
 
-def run_wrap():
-    case = Case("wrap", seed=67, length=700_000)
+def cell_case(name, seed, length, timer_start, group, code, frame_offset):
+    """A case with one WCDMA cell at the real sample rate and a random code table, brought up.
+
+    Its gap windows may open in a group update."""
+    case = Case(name, seed=seed, length=length)
     case.notes_allowed = ("gap window opens during a group update",)
-    case.timer(m.TMR_MOD - 2 * m.SLOT_CHIPS - 500)
+    case.timer(timer_start)
     table = random_table(case.rng)
-    frame_offset = 5120 * 6 + 1500
-    cell = WcdmaCell(group=45, code=2, frame_offset=frame_offset, table=table)
-    tau = frame_offset % 5120
-    tick = slot_tick_cycle(case, 1)
+    cell = WcdmaCell(group=group, code=code, frame_offset=frame_offset, table=table)
     case.samples(7, WCDMA_INTERVAL, cell, noise=18.0)
     bring_up(case, table)
+    return case, table, cell
+
+
+def run_wrap():
+    frame_offset = 5120 * 6 + 1500
+    case, table, cell = cell_case("wrap", 67, 700_000, m.TMR_MOD - 2 * m.SLOT_CHIPS - 500, 45, 2, frame_offset)
+    tau = frame_offset % 5120
+    tick = slot_tick_cycle(case, 1)
 
     # step 1 resumed after a TD-SCDMA gap that spans the timer wrap
     case.at(tick + 600)
@@ -1088,6 +1097,36 @@ def run_wrap():
     frame_slot = (-(frame_offset // 5120)) % 15
     case.checks.append(lambda expected: peak_index(expected, 1) == 500)
     case.checks.append(lambda expected: ssc_at_peak(expected, 3, 45, frame_slot))
+    return case
+
+
+def run_pause():
+    """An SSC job whose every period's group update a gap window cuts, at swept cycles."""
+    frame_offset = 5120 * 4 + 900
+    case, _, _ = cell_case("pause", 97, PAUSE_PERIODS * SLOT_CYCLES + 120_000, 20 * m.SLOT_CHIPS - 300, 21, 1,
+                           frame_offset)
+    tau = frame_offset % 5120
+    tick = slot_tick_cycle(case, 1)
+
+    # The group decoder stops at the group boundary after the window opens and goes on when the
+    # job resumes. Each window opens one chip (30 cycles) later into its update than the one
+    # before, so that the stops fall at different group boundaries and last odd and even numbers
+    # of cycles. Each gap job ends long before the next slot tick, on which the job's next period
+    # anchors.
+    ssc_span = m.LANES // 16 + 2 * 256 + 2
+    case.at(tick + 600)
+    case.note(1)
+    case.send(1, m.SSC, positions=1, periods=PAUSE_PERIODS, offset=tau, region=4500, shift=6)
+    for k in range(PAUSE_PERIODS):
+        tick_k = tick + k * SLOT_CYCLES
+        open_k = case_tick(case, samples_ready(case, tick_k, tau, ssc_span) + 700 + 30 * k, 1)
+        case.send(2 + k, m.PSC, positions=64, periods=1, offset=0, region=4600, shift=6,
+                  **gap_fields(case, open_k, 1))
+        case.wait_report(2 + k)
+    case.wait_report(1)
+    finish(case)
+    frame_slot = (-(frame_offset // 5120)) % 15
+    case.checks.append(lambda expected: ssc_at_peak(expected, 1, 21, frame_slot))
     return case
 
 
@@ -1662,6 +1701,7 @@ RUNS = {
     "gap": run_gap,
     "errors": run_errors,
     "wrap": run_wrap,
+    "pause": run_pause,
     "axi": run_axi,
     "reset_core": lambda: run_reset("core"),
     "reset_cfg": lambda: run_reset("cfg"),
