@@ -67,7 +67,6 @@
       "+test=gap",
       "+test=errors",
       "+test=wrap",
-      "+test=pause",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -1018,25 +1018,17 @@ def ssc_at_peak(expected, job_id, group, slot):
     return False
 
 
-def cell_case(name, seed, length, timer_start, group, code, frame_offset):
-    """A case with one WCDMA cell at the real sample rate and a random code table, brought up.
-
-    Its gap windows may open in a group update."""
-    case = Case(name, seed=seed, length=length)
-    case.notes_allowed = ("gap window opens during a group update",)
-    case.timer(timer_start)
-    table = random_table(case.rng)
-    cell = WcdmaCell(group=group, code=code, frame_offset=frame_offset, table=table)
-    case.samples(7, WCDMA_INTERVAL, cell, noise=18.0)
-    bring_up(case, table)
-    return case, table, cell
-
-
 def run_wrap():
+    case = Case("wrap", seed=67, length=680_000 + (PAUSE_PERIODS + 1) * SLOT_CYCLES)
+    case.notes_allowed = ("gap window opens during a group update",)
+    case.timer(m.TMR_MOD - 2 * m.SLOT_CHIPS - 500)
+    table = random_table(case.rng)
     frame_offset = 5120 * 6 + 1500
-    case, table, cell = cell_case("wrap", 67, 700_000, m.TMR_MOD - 2 * m.SLOT_CHIPS - 500, 45, 2, frame_offset)
+    cell = WcdmaCell(group=45, code=2, frame_offset=frame_offset, table=table)
     tau = frame_offset % 5120
     tick = slot_tick_cycle(case, 1)
+    case.samples(7, WCDMA_INTERVAL, cell, noise=18.0)
+    bring_up(case, table)
 
     # step 1 resumed after a TD-SCDMA gap that spans the timer wrap
     case.at(tick + 600)
@@ -1093,40 +1085,29 @@ def run_wrap():
     case.send(6, m.SSC, positions=1, periods=1, offset=tau, region=4900, shift=6)
     case.wait_report(6)
     read_pass(case, m.SSC, 1)
-    finish(case)
-    frame_slot = (-(frame_offset // 5120)) % 15
-    case.checks.append(lambda expected: peak_index(expected, 1) == 500)
-    case.checks.append(lambda expected: ssc_at_peak(expected, 3, 45, frame_slot))
-    return case
 
-
-def run_pause():
-    """An SSC job whose every period's group update a gap window cuts, at swept cycles."""
-    frame_offset = 5120 * 4 + 900
-    case, _, _ = cell_case("pause", 97, PAUSE_PERIODS * SLOT_CYCLES + 120_000, 20 * m.SLOT_CHIPS - 300, 21, 1,
-                           frame_offset)
-    tau = frame_offset % 5120
-    tick = slot_tick_cycle(case, 1)
-
+    # an SSC job whose every group update a gap window cuts
     # The group decoder stops at the group boundary after the window opens and goes on when the
     # job resumes. Each window opens one chip (30 cycles) later into its update than the one
     # before, so that the stops fall at different group boundaries and last odd and even numbers
     # of cycles. Each gap job ends long before the next slot tick, on which the job's next period
     # anchors.
-    ssc_span = m.LANES // 16 + 2 * 256 + 2
-    case.at(tick + 600)
-    case.note(1)
-    case.send(1, m.SSC, positions=1, periods=PAUSE_PERIODS, offset=tau, region=4500, shift=6)
+    tick_p = slot_tick_cycle(case, 680_000)
+    case.at(tick_p + 600)
+    case.note(5)
+    case.send(7, m.SSC, positions=1, periods=PAUSE_PERIODS, offset=tau, region=4500, shift=6)
     for k in range(PAUSE_PERIODS):
-        tick_k = tick + k * SLOT_CYCLES
+        tick_k = tick_p + k * SLOT_CYCLES
         open_k = case_tick(case, samples_ready(case, tick_k, tau, ssc_span) + 700 + 30 * k, 1)
-        case.send(2 + k, m.PSC, positions=64, periods=1, offset=0, region=4600, shift=6,
+        case.send(8 + k, m.PSC, positions=64, periods=1, offset=0, region=4600, shift=6,
                   **gap_fields(case, open_k, 1))
-        case.wait_report(2 + k)
-    case.wait_report(1)
+        case.wait_report(8 + k)
+    case.wait_report(7)
     finish(case)
     frame_slot = (-(frame_offset // 5120)) % 15
-    case.checks.append(lambda expected: ssc_at_peak(expected, 1, 21, frame_slot))
+    case.checks.append(lambda expected: peak_index(expected, 1) == 500)
+    case.checks.append(lambda expected: ssc_at_peak(expected, 3, 45, frame_slot))
+    case.checks.append(lambda expected: ssc_at_peak(expected, 7, 45, frame_slot))
     return case
 
 
@@ -1701,7 +1682,6 @@ RUNS = {
     "gap": run_gap,
     "errors": run_errors,
     "wrap": run_wrap,
-    "pause": run_pause,
     "axi": run_axi,
     "reset_core": lambda: run_reset("core"),
     "reset_cfg": lambda: run_reset("cfg"),
