@@ -534,6 +534,6 @@ The case below is a one-line change of release 2.2's RTL that all twelve bench r
    * - T1
      - A group decoder that leaves PAUSED while upd_pause is still high (``if (!(!upd_pause))`` in rtl/srch_groups.sv) stays stopped for good when the job resumes after a stop of an odd number of cycles. The only stopped update in the bench, in wrap, lasted an even number, after which the fault shows at no port.
      - medium
-     - A scene at the end of the wrap run in which each of an SSC job's eight group updates is cut by a gap window at a different group boundary, and a make target that writes the fault into a copy of the RTL and passes only if that run fails it (tests/cases/README.rst).
-     - wrap (job 7 and gap jobs 8 to 15); make test-bench-pause
-     - met: wrap passes on the RTL; with the fault it fails at its watchdog, job 7 never reporting
+     - A scene at the end of the gap run in which each of an SSC job's eight group updates is cut by a gap window at a different group boundary, and a make target that writes the fault into a copy of the RTL and passes only if that run fails it (tests/cases/README.rst).
+     - gap (job 24 and gap jobs 25 to 32); make test-bench-pause
+     - met: gap passes on the RTL; with the fault it fails at its watchdog, job 24 never reporting

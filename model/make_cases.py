@@ -29,6 +29,7 @@ TDSCDMA_INTERVAL = 45
 SLOT_CYCLES = 30 * m.SLOT_CHIPS
 SUBFRAME_CYCLES = 30 * m.SUBFRAME_CHIPS
 PAUSE_PERIODS = 8
+PAUSE_START = 1_945_000
 
 
 # code checks
@@ -700,7 +701,8 @@ def peak_index(expected, job_id):
 
 
 def run_gap():
-    case = Case("gap", seed=41, length=1_960_000)
+    case = Case("gap", seed=41, length=PAUSE_START + (PAUSE_PERIODS + 1) * SLOT_CYCLES)
+    case.notes_allowed = ("gap window opens during a group update",)
     case.timer(200 * m.SLOT_CHIPS - 500)
     table = random_table(case.rng)
     slot_offset = 1900
@@ -876,10 +878,36 @@ def run_gap():
     case.read(m.REG_TABLE + 4 * 250, mode=READ_SHADOW)
     case.wait_report(23)
     case.wait_report(22)
+
+    # an SSC job whose every group update a gap window cuts
+    # Job 22 has reported in every profile by PAUSE_START, when a WCDMA cell's samples begin. The
+    # group decoder stops at the group boundary after each window opens and goes on when the job
+    # resumes. Each window opens one chip (30 cycles) later into its update than the one before,
+    # so that the stops fall at different group boundaries and last odd and even numbers of
+    # cycles. Each gap job ends long before the next slot tick, on which the job's next period
+    # anchors. Jobs 30 to 32 ended BAD above, so their DONE reports here are new.
+    frame_offset = 5120 * 4 + 900
+    tau = frame_offset % 5120
+    cell = WcdmaCell(group=21, code=1, frame_offset=frame_offset, table=table)
+    case.samples(PAUSE_START - PAUSE_START % 15 + 7, WCDMA_INTERVAL, cell, noise=18.0)
+    tick_p = slot_tick_cycle(case, PAUSE_START + 5000)
+    ssc_span = m.LANES // 16 + 2 * 256 + 2
+    case.at(tick_p + 600)
+    case.note(7)
+    case.send(24, m.SSC, positions=1, periods=PAUSE_PERIODS, offset=tau, region=4500, shift=6)
+    for k in range(PAUSE_PERIODS):
+        tick_k = tick_p + k * SLOT_CYCLES
+        open_k = case_tick(case, samples_ready(case, tick_k, tau, ssc_span) + 700 + 30 * k, 1)
+        case.send(25 + k, m.PSC, positions=64, periods=1, offset=0, region=4600, shift=6,
+                  **gap_fields(case, open_k, 1))
+        case.wait_report(25 + k)
+    case.wait_report(24)
     finish(case)
+    frame_slot = (-(frame_offset // 5120)) % 15
     case.checks.append(lambda expected: peak_index(expected, 1) == slot_offset)
     case.checks.append(lambda expected: peak_index(expected, 20) == 8)
     case.checks.append(lambda expected: peak_index(expected, 22) == 40 * 8 + 5)
+    case.checks.append(lambda expected: ssc_at_peak(expected, 24, 21, frame_slot))
     return case
 
 
@@ -1019,7 +1047,7 @@ def ssc_at_peak(expected, job_id, group, slot):
 
 
 def run_wrap():
-    case = Case("wrap", seed=67, length=680_000 + (PAUSE_PERIODS + 1) * SLOT_CYCLES)
+    case = Case("wrap", seed=67, length=700_000)
     case.notes_allowed = ("gap window opens during a group update",)
     case.timer(m.TMR_MOD - 2 * m.SLOT_CHIPS - 500)
     table = random_table(case.rng)
@@ -1085,29 +1113,10 @@ def run_wrap():
     case.send(6, m.SSC, positions=1, periods=1, offset=tau, region=4900, shift=6)
     case.wait_report(6)
     read_pass(case, m.SSC, 1)
-
-    # an SSC job whose every group update a gap window cuts
-    # The group decoder stops at the group boundary after the window opens and goes on when the
-    # job resumes. Each window opens one chip (30 cycles) later into its update than the one
-    # before, so that the stops fall at different group boundaries and last odd and even numbers
-    # of cycles. Each gap job ends long before the next slot tick, on which the job's next period
-    # anchors.
-    tick_p = slot_tick_cycle(case, 680_000)
-    case.at(tick_p + 600)
-    case.note(5)
-    case.send(7, m.SSC, positions=1, periods=PAUSE_PERIODS, offset=tau, region=4500, shift=6)
-    for k in range(PAUSE_PERIODS):
-        tick_k = tick_p + k * SLOT_CYCLES
-        open_k = case_tick(case, samples_ready(case, tick_k, tau, ssc_span) + 700 + 30 * k, 1)
-        case.send(8 + k, m.PSC, positions=64, periods=1, offset=0, region=4600, shift=6,
-                  **gap_fields(case, open_k, 1))
-        case.wait_report(8 + k)
-    case.wait_report(7)
     finish(case)
     frame_slot = (-(frame_offset // 5120)) % 15
     case.checks.append(lambda expected: peak_index(expected, 1) == 500)
     case.checks.append(lambda expected: ssc_at_peak(expected, 3, 45, frame_slot))
-    case.checks.append(lambda expected: ssc_at_peak(expected, 7, 45, frame_slot))
     return case
 
 

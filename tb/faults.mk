@@ -18,7 +18,7 @@ FAULT_long_SECONDS := 900
 # The group decoder leaves PAUSED while upd_pause is still high and stays there once it falls.
 FAULT_pause_RTL := rtl/srch_groups.sv
 FAULT_pause_SED := /^        PAUSED: begin\$$/,/^        end\$$/ s/if (!upd_pause) begin/if (!(!upd_pause)) begin/
-FAULT_pause_TEST := wrap
+FAULT_pause_TEST := gap
 FAULT_pause_SECONDS := 120
 
 define bench_fault
