@@ -387,6 +387,14 @@ From here on the netlist has LANES = 24: 55,085 cells (11,044 registers) at the 
      - 1
      - 0 (sign-off drc, and the extra rules)
      - 56.1%
+   * - 2.2-5 rebuilt, commit 9cae4ed (make signoff, no new record), the gap run's scene for the group decoder's stop (runs/stop_fault.rst)
+     - every stage from an empty build folder, the whole sign-off and every own check
+     - +0.184 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - not read
+     - 0 (sign-off drc)
+     - not read
 
 Runs 2.2-1 to 2.2-5 lay out the RTL with the three port repairs of release 2.2 (runs/ports_2_2.rst). The overflow column gives the routing step's first global route.
 
@@ -455,3 +463,5 @@ Records
      - release 2.2: the three port repairs and their scenes, the tie nets measured again after each repair, obstructions over lost clock rules
    * - release_2_2.rst
      - release 2.2: the sign-off with the release bars, the reports and the views on one fresh clone
+   * - stop_fault.rst
+     - the group decoder's stop fault: which bench runs pass with it, why a sweep of stops is needed, where the scene can go (twelve runs at most, wrap locked), and the make ci and sign-off runs of the test
