@@ -15,14 +15,18 @@ CELL_FILES := $(wildcard tb/cells/*.v)
 
 BENCH_BIN := $(BENCH_DIR)/Vsrch_tb
 
+# The bench's build command, shared with the copies that carry a fault (tb/faults.mk); each use
+# adds its object folder, output and sources.
+BENCH_VERILATE = verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	+define+FUNCTIONAL --top-module srch_tb $(BENCH_INC)
+
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh) $(CELL_FILES) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-		+define+FUNCTIONAL --top-module srch_tb $(BENCH_INC) \
+	$(BENCH_VERILATE) \
 		-Mdir $(BENCH_DIR)/obj --Mdir $(BENCH_DIR)/obj -o ../Vsrch_tb \
 		$(SRAM_FILES) $(CELL_FILES) $(RTL_FILES) $(BENCH_FILES)
 

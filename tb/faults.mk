@@ -37,8 +37,7 @@ $$(FAULT_$(1)_COPY): $(FAULT_$(1)_RTL) tb/faults.mk
 
 $(FAULT_DIR)/$(1)/Vsrch_tb: $$(patsubst $(FAULT_$(1)_RTL),$$(FAULT_$(1)_COPY),$$(RTL_FILES)) $$(BENCH_FILES) $$(wildcard tb/*.svh) $$(CELL_FILES) design.json
 	@echo "test-bench-$(1): building the bench on the copy in $(FAULT_DIR)/$(1)"
-	verilator --binary --timing -j $$(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-		+define+FUNCTIONAL --top-module srch_tb $$(BENCH_INC) \
+	$$(BENCH_VERILATE) \
 		-Mdir $(FAULT_DIR)/$(1)/obj -o $$(abspath $$@) \
 		$$(SRAM_FILES) $$(CELL_FILES) $$(patsubst $(FAULT_$(1)_RTL),$$(FAULT_$(1)_COPY),$$(RTL_FILES)) $$(BENCH_FILES) \
 		> $(FAULT_DIR)/$(1)/build.log 2>&1 || { tail -n 20 $(FAULT_DIR)/$(1)/build.log; exit 1; }
