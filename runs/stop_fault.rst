@@ -35,3 +35,5 @@ Runs
      - SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults; every own check passed; setup +0.184 ns (slow), hold +0.071 ns (fast), cell power 21.164 mW, cell area 1,281,113 um2, 73,386 placed cells, as in run 2.2-5; the DEF was not compared with the release's
    * - .ci/run with an empty HOME on a clean clone of 03fc04b
      - passed in 14.7 min, the same figures
+   * - .ci/run with an empty HOME on a clean clone of fa1d7c5 (one build command for the bench and its faulty copies)
+     - passed in 14.0 min, the same figures
